@@ -21,10 +21,10 @@ model-test:
 	$(CHECK)/model/obj/model_tb | tee $(CHECK)/model/run.log | tail -3
 	test "$$(grep -v '^- ' $(CHECK)/model/run.log | tail -1)" = "MODEL PASS"
 
-# Bench on the RTL at both levels
+# Bench on the RTL at both levels, with line and branch coverage (at least 90%)
 bench:
-	$(SIGNOFF) run signoff/signal_array.toml --only lock,design,bench --out $(CHECK)/bench_array
-	$(SIGNOFF) run signoff/signal_tile.toml --only lock,design,bench --out $(CHECK)/bench_tile
+	$(SIGNOFF) run signoff/signal_array.toml --only lock,design,bench,coverage --out $(CHECK)/bench_array
+	$(SIGNOFF) run signoff/signal_tile.toml --only lock,design,bench,coverage --out $(CHECK)/bench_tile
 
 mutants:
 	$(SIGNOFF) run signoff/signal_array.toml --only mutants -j 8 --out $(CHECK)/mutants_array

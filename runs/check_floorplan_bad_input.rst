@@ -18,3 +18,18 @@ that the route guides are held to M7. Weaknesses: the tile has no route guides y
 layer check rests on the pins, the supply grid and the flow's layer setting; the check does not
 prove that chain 4c + i passes the tiles of column c, only that every chain runs from its
 ``scan_in`` to its ``scan_out``.
+
+Frozen outline
+--------------
+
+With RTL freeze the check also holds each level's die to the frozen outline (tile 74.79 um
+square, top 337.824 by 354.240 um). To see that line fail, we ran the tile's check on the placed
+top's database, whose die is the top's:
+
+.. code-block:: text
+
+   LEVEL=signal_tile DB=build/flow/signal_array/5_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+   FAIL die 337.824 x 354.240 um, frozen outline 74.790 x 74.790 um
+
+The same run failed the tile's other lines on the top's database too (pin sides, grid layers,
+square outline, starting utilization, chain lengths), as it should.

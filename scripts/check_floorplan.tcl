@@ -103,7 +103,15 @@ foreach net [$block getNets] {
 set supply_wanted [dict get {signal_tile 6 signal_array 9} $level]
 if {$supply_top != $supply_wanted} { fail "supply grid tops out at M$supply_top, not M$supply_wanted" } else { pass "supply grid up to M$supply_wanted" }
 
-# Outline
+# Outline frozen with the RTL: the tile from its cell area at 58%, the top's die from the tile
+set frozen [dict get {signal_tile {74790 74790} signal_array {337824 354240}} $level]
+if {[list [$die dx] [$die dy]] ne $frozen} {
+  fail [format "die %.3f x %.3f um, frozen outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]] \
+    [um [lindex $frozen 0]] [um [lindex $frozen 1]]]
+} else {
+  pass [format "die %.3f x %.3f um, the frozen outline" [um [$die dx]] [um [$die dy]]]
+}
+
 if {$level eq "signal_tile"} {
   if {[$die dx] != [$die dy] || [$core dx] != [$core dy]} {
     fail [format "outline not square: die %.3f x %.3f, core %.3f x %.3f" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]

@@ -52,10 +52,11 @@ set leaf_count [llength [get_cells -hierarchical *]]
 puts "flat timing $title: [llength $tiles] tiles linked, $leaf_count instances"
 
 # Parasitics, the top's own and each tile's under its instance
-# A SPEF path may hold {corner}, which stands for slow or fast.
+# A SPEF path may hold {corner} (slow or fast) or {tag} (SS or FF), as in the sign-off
+# command's parasitics folder.
 if {$parasitics ne "none"} {
-  set tile_spef [string map [list "{corner}" $corner] [setting TILE_SPEF]]
-  set array_spef [string map [list "{corner}" $corner] [setting ARRAY_SPEF]]
+  set tile_spef [string map [list "{corner}" $corner "{tag}" $tag] [setting TILE_SPEF]]
+  set array_spef [string map [list "{corner}" $corner "{tag}" $tag] [setting ARRAY_SPEF]]
   foreach path [list $tile_spef $array_spef] {
     if {![file readable $path]} { fail "cannot read $path" }
   }

@@ -33,11 +33,12 @@ tee -quiet -append -file $summary {report_worst_slack -max}
 tee -quiet -append -file $summary {report_worst_slack -min}
 
 # Setup, then hold at both corners
-# Hold keeps 5 ps of margin, because flat timing of the array reads hold inside a tile
-# 4 to 6 ps worse than the tile alone.
+# Hold keeps 10 ps of margin: flat timing of the array reads hold inside a tile 4 to 6 ps
+# worse than the tile alone, and the first routed tile lost 2 ps of the 5 ps kept here
+# between global and detailed routing.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
-repair_timing -hold -hold_margin 5 -max_utilization 90
+repair_timing -hold -hold_margin 10 -max_utilization 90
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

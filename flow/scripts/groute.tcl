@@ -1,4 +1,4 @@
-# Global routing of the tile on M2 to M6, with setup and hold repair on its parasitics
+# Global routing on M2 to M6 (tile) or M7 (top), with setup and hold repair on its parasitics
 source flow/scripts/setup.tcl
 read_db $build/6_cts.odb
 set flow_scan_free 1
@@ -10,8 +10,10 @@ source flow/scripts/reports.tcl
 
 # Routing resources
 # M1 carries the cells' pins and rails and takes no signal routing.
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# The tile keeps M7 for the top's straps and wires; the top keeps M8 and M9 for its grid.
+set top_layer [dict get {signal_tile M6 signal_array M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_report_file $build/7_groute_congestion.rpt -verbose
 
 set summary $build/7_groute_summary.rpt
@@ -20,14 +22,15 @@ tee -quiet -file $summary {puts "before repair"}
 tee -quiet -append -file $summary {report_worst_slack -max}
 tee -quiet -append -file $summary {report_worst_slack -min}
 
-# Repair on global-route parasitics
-global_route -start_incremental
+# Repair on global-route parasitics, then a fresh global route of the repaired netlist.
+# The incremental mode stopped the tile's run with GRT-0228 (an edge usage of 65535),
+# and a whole global route takes seconds here.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
-repair_timing -hold -hold_margin 5 -max_utilization 90
+repair_timing -hold -hold_margin 10 -max_utilization 90
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/7_groute_congestion_repair.rpt -verbose
+global_route -congestion_report_file $build/7_groute_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 
 # Reports

@@ -30,11 +30,23 @@ foreach inst [$block getInsts] {
 }
 set density [expr {min(0.9, max(0.6, $cell_area / $core_area + 0.10))}]
 puts [format "place: %.1f um2 of cells in %.1f um2 of rows, density %.2f" $cell_area $core_area $density]
+# scan_en gets its own buffer tree once the cells are placed (see stitch.tcl). Until then
+# its net is kept from the placer's timing repair, which would string it into a chain,
+# and its paths are left out of the placer's timing.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set_dont_touch [get_nets [$scan_enable_net getName]]
+set_false_path -from [get_ports scan_en]
 global_placement -timing_driven -density $density
+unset_dont_touch [get_nets [$scan_enable_net getName]]
+unset_path_exceptions -from [get_ports scan_en]
 
 # Scan chains
 stitch_scan_chains
 write_chain_report $build/scan_chains.txt
+remove_port_ties
+buffer_scan_ports BUFx2_ASAP7_75t_L
+set scan_port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+build_fanout_tree [[[$scan_port_buffer findITerm Y] getNet] getName] BUFx8_ASAP7_75t_L 16 scan_en_tree
 
 # Timing repair at both corners
 estimate_parasitics -placement

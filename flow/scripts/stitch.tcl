@@ -13,8 +13,9 @@ proc output_net {iterm} {
 
 # Cuts a port from its RTL tie-off. The old net keeps its tie and port buffer but is
 # renamed, because write_verilog would otherwise give it the port's name and so join it
-# to the chain's last flop output. Removing the cells here would leave the timer with
-# stale pins (repair_design then crashes), so they stay until a later session.
+# to the chain's last flop output. Destroying the cells here through odb would leave the
+# timer with stale pins (repair_design then crashes); remove_port_ties takes them out
+# through the timer once the chains are stitched.
 proc free_port {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} return
@@ -137,4 +138,108 @@ proc write_chain_report {path} {
     }
   }
   close $out
+}
+
+# Removes the renamed tie-off nets of the scan_out ports, with the buffer that drives
+# each and the tie cell once nothing else reads it, through the timer's own edits
+proc remove_port_ties {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach net [$block getNets] {
+    if {![string match scan_out_*_tie [$net getName]]} continue
+    if {[llength [$net getBTerms]] != 0} { error "tie net [$net getName] still reaches a port" }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { error "tie net [$net getName] still has a load" }
+      set driver [$iterm getInst]
+      set inputs [lmap it [$driver getITerms] {expr {[$it isInputSignal] ? [$it getNet] : [continue]}}]
+      delete_instance [$driver getName]
+      incr removed
+      foreach in_net $inputs {
+        if {$in_net eq "NULL"} continue
+        set rest [$in_net getITerms]
+        if {[llength $rest] == 1 && [[lindex $rest 0] isOutputSignal] && [llength [$in_net getBTerms]] == 0} {
+          delete_instance [[[lindex $rest 0] getInst] getName]
+          incr removed
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+      delete_net [$net getName]
+    }
+  }
+  puts "scan: removed $removed tie-off cells of scan_out ports"
+}
+
+# A buffer between each scan port and the logic, as the other ports have from synthesis:
+# scan_en and each scan_in drive one buffer, and each scan_out is driven by one
+proc buffer_scan_ports {cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^scan_(en|in\[\d+\]|out\[\d+\])$} $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { error "scan port $name is unconnected" }
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name scan_port_buf
+    } else {
+      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [get_ports $name] -buffer_name scan_port_buf
+    }
+    set after [$bterm getNet]
+    if {[llength [$after getITerms]] != 1 || [[[lindex [$after getITerms] 0] getInst] getMaster] ne [[ord::get_db] findMaster $cell]} {
+      error "scan port $name is not buffered"
+    }
+    incr count
+  }
+  puts "scan: buffered $count scan ports"
+}
+
+# Buffer tree for a high-fanout net (scan_en), built by location: the loads are split by
+# recursive bisection across the longer side of their bounding box into groups of at
+# most max_fanout, each group gets a buffer at its centre, and the buffers are grouped
+# the same way until the driver sees max_fanout loads or fewer. Timing repair would
+# otherwise string the net's buffers into a chain.
+proc bisect_groups {loads max_fanout} {
+  if {[llength $loads] <= $max_fanout} { return [list $loads] }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $loads]
+  # Split at a multiple of max_fanout, so that the groups come out full
+  set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+  set half [expr {($groups / 2) * $max_fanout}]
+  return [concat [bisect_groups [lrange $sorted 0 $half-1] $max_fanout] \
+                 [bisect_groups [lrange $sorted $half end] $max_fanout]]
+}
+
+proc build_fanout_tree {net_name cell max_fanout prefix} {
+  set block [ord::get_db_block]
+  set level 0
+  set added 0
+  while 1 {
+    # Loads as the timer's pins, since instance names hold brackets and slashes
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq "" || [$iterm isOutputSignal]} continue
+      set box [$iterm getBBox]
+      lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $loads] <= $max_fanout} break
+    if {[info exists before] && [llength $loads] >= $before} { error "fanout tree: $net_name keeps [llength $loads] loads" }
+    set before [llength $loads]
+    foreach group [bisect_groups $loads $max_fanout] {
+      set pins [lmap load $group {lindex $load 0}]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / 1000.0}]
+      insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins -location [list $x $y] \
+        -buffer_name ${prefix}_l$level -net_name ${prefix}_l$level
+      incr added
+    }
+    incr level
+  }
+  puts "scan: $net_name fanout tree of $added buffers in $level levels"
 }

@@ -12,8 +12,11 @@ if {![info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
-# The SDC is read without port drivers, which the model would count into every arc.
+# The SDC is read without port drivers, which the model would count into every arc,
+# and with scan_en free and timed, so that the model carries its setup and hold arcs
+# for the top's shift mode.
 set tile_views 1
+set flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc flow/sdc/signal_tile.func.sdc
 apply_session_settings
