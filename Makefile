@@ -53,3 +53,37 @@ signoff-tile:
 
 signoff-array:
 	$(SIGNOFF) run signoff/signal_array.toml
+
+# Both levels to GDS, the sign-off command at each, then our own checks on the final
+# databases. Every step runs; the target fails if any of them fails.
+OWN_CHECKS := scan-shift flat-timing-final four-state check-floorplan-final ir-sum
+.PHONY: signoff own-checks flat-timing-final check-floorplan-final ir-sum $(OWN_CHECKS)
+
+signoff: route-tile route-array
+	@status=0; \
+	$(SIGNOFF) run signoff/signal_tile.toml || status=1; \
+	$(SIGNOFF) run signoff/signal_array.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: FAILED"; fi; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Flat timing on the routed databases with the sign-off command's extracted parasitics
+flat-timing-final:
+	$(MAKE) --no-print-directory flat-timing TILE_DB=build/flow/signal_tile/final.odb \
+	  ARRAY_DB=build/flow/signal_array/final.odb \
+	  TILE_SPEF='build/signoff/signal_tile/parasitics/{tag}.spef' \
+	  ARRAY_SPEF='build/signoff/signal_array/parasitics/{tag}.spef'
+
+check-floorplan-final:
+	LEVEL=signal_tile DB=build/flow/signal_tile/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=signal_array DB=build/flow/signal_array/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+ir-sum:
+	python3 scripts/ir_sum.py

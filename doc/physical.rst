@@ -315,6 +315,27 @@ flops, then chain i of the four tiles of column c from south to north, and chain
 ``axi_clk`` flops. SDFH has only QN, so every stage inverts. The order of each chain is written
 to ``build/flow/LEVEL/scan_chains.txt``.
 
+Stitching cuts each ``scan_out`` port from its RTL tie-off, and the old tie cell and its buffer
+are then deleted through the timer. Every scan port then gets a BUFx2 of its own, like the other
+ports, which need one each for sign-off. Timing repair removes buffers that it finds useless,
+port buffers included (one tile lost the buffer of ``vec_valid`` that way), so each repair
+stage ends by putting a buffer back on any bare port. Marking port buffers dont_touch was tried
+first, and it stops repair_design and hold repair on the port's own net (RSZ-3006, RSZ-3009).
+
+``scan_en`` reaches every SE pin and every clock gate's test enable: 2,521 loads in the tile.
+Left to repair_design it became a chain of 16 or more buffers, so it gets a tree of its own
+after placement. The loads are split by recursive bisection across the longer side of their
+bounding box into groups of 16, each group gets a BUFx8 at its centre, and the buffers are
+grouped the same way until the port buffer drives 16 or fewer. The tile's tree has 168
+buffers in two levels, the top's 132. Until the tree is built the placer's repair is kept off
+the net and its paths are left out of the placer's timing.
+
+The flow's own sessions leave ``scan_en`` free and give it the shift mode's budget, so that
+its tree is timed and hold repair covers it. Shift allows 2,400 ps after an input delay of
+1,600 ps in the 4 ns cycle, which in the 943 ps functional cycle is an input delay of
+-1,457 ps, with a minimum of 0. Sign-off holds ``scan_en`` at 0 in the functional mode and
+times it in shift.
+
 Clock tree
 ----------
 

@@ -33,3 +33,23 @@ top's database, whose die is the top's:
 
 The same run failed the tile's other lines on the top's database too (pin sides, grid layers,
 square outline, starting utilization, chain lengths), as it should.
+
+Vt mix and scripted registers
+-----------------------------
+
+The check also counts the SLVT share (at most 32% of the cells, taps and fillers left out) and,
+in the tile, holds each scripted register within 1 um of its site and FIXED. To see both fail,
+a copy of the routed tile had every second LVT cell swapped to its SLVT twin, and one scripted
+register moved by 2.16 um and set PLACED:
+
+.. code-block:: text
+
+   LEVEL=signal_tile DB=build/flow/check_bad/bad_tile_targets.odb openroad -no_init -exit scripts/check_floorplan.tcl
+   FAIL SLVT 50.2% of 25614 cells, over 32%
+   FAIL 1 scripted registers beyond 1 um: {g_pair_lane\[0\].u_lane/product\[0\]$_DFF_P_:2.160}
+   FAIL 1 scripted registers not fixed: {g_pair_lane\[0\].u_lane/product\[0\]$_DFF_P_}
+   check_floorplan signal_tile: 3 failed
+
+``scripts/ir_sum.py`` adds the two levels' static drops from the sign-off reports and holds the
+sum to 3%. On a tile report whose ``ir`` check gave no figure it stops with
+``IR SUM FAIL: the ir check in build/signoff/signal_tile/report.json gives no ir_drop_pct (open)``.

@@ -271,6 +271,52 @@ foreach inst [$block getInsts] {
 }
 if {$free_gates} { fail "$free_gates clock gates without scan_en" } else { pass "every clock gate enabled by scan_en in test" }
 
+# Threshold-voltage mix: SLVT at most 32% of the cells, taps and fillers left out
+set vt_counts {L 0 SL 0 R 0}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match TAPCELL* $name] || [string match FILLER* $name]} continue
+  if {[regexp {_ASAP7_75t_(L|SL|R)$} $name -> flavour]} { dict incr vt_counts $flavour }
+}
+set vt_total [tcl::mathop::+ {*}[dict values $vt_counts]]
+set slvt_share [expr {$vt_total ? 100.0 * [dict get $vt_counts SL] / $vt_total : 0}]
+if {$vt_total == 0} {
+  fail "no standard cells counted for the Vt mix"
+} elseif {$slvt_share > 32.0} {
+  fail [format "SLVT %.1f%% of %d cells, over 32%%" $slvt_share $vt_total]
+} else {
+  pass [format "SLVT %.1f%% of %d cells (at most 32%%)" $slvt_share $vt_total]
+}
+
+# Scripted registers within 1 um of their sites, and FIXED once routed
+if {$level eq "signal_tile"} {
+  set sites_path $build/bitslice_sites.txt
+  if {![file exists $sites_path]} {
+    fail "missing $sites_path"
+  } else {
+    set far {}
+    set loose {}
+    set count 0
+    set sites [open $sites_path]
+    while {[gets $sites line] >= 0} {
+      lassign $line name site_x site_y
+      set inst [$block findInst $name]
+      incr count
+      if {$inst eq "NULL"} { lappend far "$name:missing"; continue }
+      lassign [$inst getLocation] x y
+      set offset [expr {hypot($x / 1000.0 - $site_x, $y / 1000.0 - $site_y)}]
+      if {$offset > 1.0} { lappend far [format "%s:%.3f" $name $offset] }
+      if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED" && ![$inst isFixed]} {
+        lappend loose $name
+      }
+    }
+    close $sites
+    if {$count == 0} { fail "no scripted register in $sites_path" }
+    if {[llength $far]} { fail "[llength $far] scripted registers beyond 1 um: [lrange $far 0 4]" } else { pass "$count scripted registers within 1 um of their sites" }
+    if {[llength $loose]} { fail "[llength $loose] scripted registers not fixed: [lrange $loose 0 4]" } else { pass "every scripted register fixed" }
+  }
+}
+
 if {$failures} {
   puts "check_floorplan $level: $failures failed"
   exit 1

@@ -24,6 +24,61 @@ set block [ord::get_db_block]
 # the builder balances their insertion delay from the Liberty views.
 set_wire_rc -clock -layer M5
 if {$phase eq "top"} {
+
+# Row adders pulled back into their channel
+# The placer put part of the top row's adder in the channel below, 80 um away, which cost
+# that path two long wires and 150 ps. Each row's sum registers and their fan-in cone back
+# to the return registers are moved into the row's own channel before the tree is built.
+set core [$block getCoreArea]
+for {set row 0} {$row < 4} {incr row} {
+  set low [[[$block findInst u_tile_r${row}_c0] getBBox] yMax]
+  if {$row < 3} {
+    set high [[[$block findInst u_tile_r[expr {$row + 1}]_c0] getBBox] yMin]
+  } else {
+    set high [$core yMax]
+  }
+  set queue {}
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^g_row\\\[(\d+)\\\]\.u_row_sum\.row_sum} [$inst getName] -> inst_row] && $inst_row == $row} {
+      dict set held $inst 1
+      lappend queue [[$inst findITerm D] getNet]
+    }
+  }
+  set sinks [dict size $held]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [dict exists $held $inst]} continue
+      dict set held $inst 1
+      if {[regexp {^(SDFH|DFF|ICG)} $master]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lappend queue [$input getNet] }
+      }
+    }
+  }
+  # Rows stop 1.08 um short of the tiles
+  set bottom [expr {$low + 1080}]
+  set moved 0
+  dict for {inst flag} $held {
+    lassign [$inst getLocation] x y
+    set top [expr {$high - 1080 - [[$inst getMaster] getHeight]}]
+    if {$y >= $bottom && $y <= $top} continue
+    $inst setLocation $x [expr {min(max($y, $bottom), $top)}]
+    incr moved
+  }
+  puts [format "row %d: %d of %d cells of the row sum moved back into %.2f-%.2f um" $row $moved [dict size $held] \
+    [expr {$low / 1000.0}] [expr {$high / 1000.0}]]
+}
+
+detailed_placement
+
 repair_clock_inverters
 set clk_port_net [[$block findBTerm clk] getNet]
 set tile_clk_net [odb::dbNet_create $block clk_tiles]
@@ -253,9 +308,10 @@ tee -quiet -append -file $summary {report_worst_slack -min}
 # The first hold pass stops short on the west edge's input registers (RSZ-0064, -53 ps
 # left), and a second one finishes them.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_utilization 90
 repair_timing -hold -hold_margin 5 -max_utilization 90
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -37,8 +37,9 @@ tee -quiet -append -file $summary {report_worst_slack -min}
 # worse than the tile alone, and the first routed tile lost 2 ps of the 5 ps kept here
 # between global and detailed routing.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_utilization 90
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -26,8 +26,11 @@ tee -quiet -append -file $summary {report_worst_slack -min}
 # The incremental mode stopped the tile's run with GRT-0228 (an edge usage of 65535),
 # and a whole global route takes seconds here.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
-repair_timing -hold -hold_margin 10 -max_utilization 90
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -skip_buffer_removal
+# Hold keeps 18 ps here, because the routed tile came out 9.4 ps short of the 10 ps kept
+# at global routing, and flat timing needs 4 to 6 ps inside a tile.
+repair_timing -hold -hold_margin 18 -max_utilization 90
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build/7_groute_congestion_repair.rpt -verbose

@@ -33,10 +33,12 @@ puts [format "place: %.1f um2 of cells in %.1f um2 of rows, density %.2f" $cell_
 # scan_en gets its own buffer tree once the cells are placed (see stitch.tcl). Until then
 # its net is kept from the placer's timing repair, which would string it into a chain,
 # and its paths are left out of the placer's timing.
+buffer_bare_ports 0
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set_dont_touch [get_nets [$scan_enable_net getName]]
 set_false_path -from [get_ports scan_en]
 global_placement -timing_driven -density $density
+buffer_bare_ports 0
 unset_dont_touch [get_nets [$scan_enable_net getName]]
 unset_path_exceptions -from [get_ports scan_en]
 
@@ -51,7 +53,8 @@ build_fanout_tree [[[$scan_port_buffer findITerm Y] getNet] getName] BUFx8_ASAP7
 # Timing repair at both corners
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -skip_buffer_removal
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -50,3 +50,30 @@ proc write_bitslice_offsets {sites_path report_path} {
   close $out
   return $far
 }
+
+# A buffer on every signal port, added where synthesis or a repair left a port without one.
+# Repair removes buffers that it finds useless, port buffers too, so this runs again after
+# every repair. Marking them dont_touch instead stops repair_design and hold repair on the
+# port's net (RSZ-3006, RSZ-3009). The scan ports wait for buffer_scan_ports (stitch.tcl)
+# until the chains are stitched.
+proc buffer_bare_ports {{with_scan 1}} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk axi_clk}} continue
+    if {!$with_scan && [string match scan_* $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer
+    } else {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -load_pins [get_ports $name] -buffer_name port_buffer
+    }
+    lappend added $name
+  }
+  puts "ports: buffers added on [llength $added] ports [lrange $added 0 4]"
+}

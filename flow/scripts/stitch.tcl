@@ -236,7 +236,7 @@ proc build_fanout_tree {net_name cell max_fanout prefix} {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / 1000.0}]
       insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins -location [list $x $y] \
-        -buffer_name ${prefix}_l$level -net_name ${prefix}_l$level
+        -buffer_name ${prefix}_buffer_l$level -net_name ${prefix}_l$level
       incr added
     }
     incr level
