@@ -377,6 +377,39 @@ then repaired at SS, and hold at SS and FF with a margin of 5 ps. We keep that m
 flat timing of the array reads hold inside a tile 4 to 6 ps worse than the tile alone. The same
 repair runs again on the global routes' parasitics.
 
+Top clock trees
+~~~~~~~~~~~~~~~
+
+The tree builder treats clock gates and hardened blocks alike, as sinks with a trunk of their
+own, and balances them against the register trunk. It counted the tiles' insertion delay from
+their Liberty views but gave the clock gates none, so the gated registers ended 200 ps and
+more before the free ones. We build the top's trees in two sessions instead
+(``flow/scripts/array_cts.tcl``). The first cuts the sixteen tiles' ``clk`` pins off, builds
+the trees of ``clk`` and ``axi_clk`` for the top's own 1,772 ``clk`` registers and 109
+``axi_clk`` registers, and writes the database. The second puts a BUFx12 beside the ``clk``
+port to drive the tiles and builds their tree from it. The builder fails with CTS-0065 when
+it is run twice in one session, which is why there are two.
+
+The trees are then balanced with BUFx4 delay buffers at their roots, judged on the mean clock
+arrival of each group:
+
+- the free registers against the gated ones, at the register trunk's root,
+- the tiles' flops (each tile pin's arrival plus the middle of the view's min and max
+  ``clock_tree_path``, 192 ps at SS) against the top's registers, on whichever branch is early,
+- ``axi_clk`` against ``clk`` at the hand-off registers, at FF. The hand-off paths have about
+  600 ps of setup slack at SS, and the ``clk`` tree's long wires scale less with the corner
+  than a chain of delay buffers, so a balance at SS left the two 120 ps apart at FF.
+
+Each balance stops within 10 ps. Hold is then repaired twice, because the first pass stops
+short on the west edge's input registers (RSZ-0064).
+
+The placer spread the top row's adder over two channels, and the path from the return
+registers to the row sum picked up two long wires (-150 ps after the tree). Before the trees
+are built, each row's sum registers and their fan-in cone back to the return registers (500
+to 650 cells) are moved into the row's own channel, and the detailed placer legalizes them
+there. An inclusive region over each channel was tried first, and the detailed placer could
+not legalize the repair buffers that joined it (DPL-0036).
+
 Routing
 -------
 

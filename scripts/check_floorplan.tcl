@@ -211,6 +211,20 @@ proc chain_loads {net} {
   return $found
 }
 
+# The net, reached from this one through buffers only, that holds the named port
+proc port_through_buffers {net name depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} { return $net }
+  }
+  if {$depth > 20} { return NULL }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
+    set found [port_through_buffers [[[$iterm getInst] findITerm Y] getNet] $name [expr {$depth + 1}]]
+    if {$found ne "NULL"} { return $found }
+  }
+  return NULL
+}
+
 set chains [dict get {signal_tile 4 signal_array 17} $level]
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -234,14 +248,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set next [[$inst findITerm "scan_out\[$index\]"] getNet]
     }
     incr length
-    # follow repair buffers on the way out
-    while {$next ne "NULL" && [llength [$next getBTerms]] == 0} {
-      set buffers {}
-      foreach load [$next getITerms] {
-        if {![$load isOutputSignal] && [regexp {^BUF} [[[$load getInst] getMaster] getName]]} { lappend buffers [$load getInst] }
-      }
-      if {[llength $buffers] != 1 || [llength [chain_loads $next]]} break
-      set next [[[lindex $buffers 0] findITerm Y] getNet]
+    # The last element reaches its port through the port buffer and any repair buffers,
+    # beside the functional loads of the same net
+    if {$next ne "NULL" && ![llength [chain_loads $next]]} {
+      set port_net [port_through_buffers $next "scan_out\[$chain\]" 0]
+      if {$port_net ne "NULL"} { set next $port_net }
     }
     set net $next
   }

@@ -1,0 +1,59 @@
+# Global routing of the top on M2 to M7, with setup and hold repair on its parasitics
+source flow/scripts/setup.tcl
+read_db $build/6_cts.odb
+set flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc flow/sdc/$level.func.sdc
+apply_session_settings
+set_wire_rc -clock -layer M5
+source flow/scripts/reports.tcl
+
+# Routing resources
+# M1 carries the cells' pins and rails and takes no signal routing, and M8 and M9 carry
+# the bump grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/7_groute_congestion.rpt -verbose
+
+set summary $build/7_groute_summary.rpt
+estimate_parasitics -global_routing
+tee -quiet -file $summary {puts "before repair"}
+tee -quiet -append -file $summary {report_worst_slack -max}
+tee -quiet -append -file $summary {report_worst_slack -min}
+
+# Repair on placement parasitics, then a fresh global route of the repaired netlist. On
+# global-route parasitics every hold buffer made the router update its neighbourhood
+# (updateDirtyRoutes), and the second hold pass had not ended after 10 minutes.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -skip_buffer_removal
+
+# Hold keeps 5 ps at the top, as at its tree: with the tile's 18 ps the top took thousands
+# of hold buffers in its strips, and the detailed placer then did not finish. The second
+# pass finishes what the first leaves (RSZ-0064).
+repair_timing -hold -hold_margin 5 -max_utilization 90
+repair_timing -hold -hold_margin 5 -max_utilization 90
+buffer_bare_ports
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $build/7_groute_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+
+# Reports
+tee -quiet -append -file $summary {puts "after repair"}
+tee -quiet -append -file $summary {report_tns}
+tee -quiet -append -file $summary {report_wns}
+set out [open $summary a]
+foreach corner {slow fast} {
+  puts $out [format "corner %s setup %.2f hold %.2f" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+close $out
+tee -quiet -append -file $summary {report_design_area}
+tee -quiet -append -file $summary {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $build/7_groute_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast > $build/7_groute_hold.rpt
+write_vt_share $summary
+
+write_guides $build/7_groute.guide
+write_db $build/7_groute.odb

@@ -1,0 +1,16 @@
+name,figure,value
+signal_tile,bench_cycles,11270
+signal_tile,bench_cycles_per_vector,3
+signal_tile,bench_latency_cycles,15
+signal_tile,cell_area_um2,3467.72
+signal_tile,core_area_um2,5275.12
+signal_tile,die_area_um2,5593.54
+signal_tile,excepted_endpoints,0
+signal_tile,exceptions,1
+signal_tile,hold_slack_ns,0.000432
+signal_tile,period_ns,0.943
+signal_tile,power_mw,4.36634
+signal_tile,setup_slack_ns,0.005152
+signal_tile,synth_cells,22475
+signal_tile,timed_endpoints,12301
+signal_tile,wire_length_um,105297
