@@ -171,6 +171,60 @@ routing, and DRC is the detailed router's own count of violations.
      - 0
      - 3,352 um2 of cells, 64%
      - scan_stitch_netlist.rst
+   * - tile, scan_en at 600 ps in the flow (stopped)
+     - placement
+     - -74.5 ps
+     - -46,461 ps
+     - -9.49 ps
+     -
+     -
+     - 3,075 um2
+     - tile_scan_ports.rst
+   * - tile, buffered scan ports and scan_en tree
+     - clock tree
+     - +0.14 ps
+     - 0
+     - 7.86 ps
+     -
+     -
+     - 3,391 um2
+     - tile_scan_ports.rst
+   * - tile, same
+     - global route
+     - -6.14 ps
+     - -19.33 ps
+     - 16.49 ps
+     - 0
+     -
+     - 3,491 um2
+     - tile_scan_ports.rst
+   * - tile, same (commit fab6980)
+     - GDS and views
+     - +5.15 ps
+     - 0
+     - 3.32 ps
+     - 0
+     - 0
+     - 3,491 um2 in 74.79 um square (66%)
+     - tile_scan_ports.rst
+   * - tile, whole sign-off, runs 1 to 3
+     - check
+     - +5.2 ps
+     -
+     - 0.4 ps
+     -
+     - DRC pass
+     - 3,468 um2 of cells
+     - tile_signoff_whole.rst
+   * - floorplan check on bad databases (outline, Vt, offsets)
+     - check
+     -
+     -
+     -
+     -
+     -
+     -
+     - check_floorplan_bad_input.rst
 
 .. image:: signal_array_placed.png
    :width: 300

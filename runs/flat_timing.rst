@@ -143,3 +143,55 @@ Not checked
   above.
 - Slew, capacitance and fanout, which sign-off checks at each level.
 - The typical corner.
+
+Routed databases
+----------------
+
+``make flat-timing`` on the routed tile (commit fab6980, signed off) and the first routed top
+(array_route.rst), each with the SPEF that its final stage extracted (one extraction read for
+both corners):
+
+.. code-block:: text
+
+   make flat-timing TILE_DB=build/flow/signal_tile/final.odb ARRAY_DB=build/flow/signal_array/final.odb \
+     TILE_SPEF=build/flow/signal_tile/final.spef ARRAY_SPEF=build/flow/signal_array/final.spef
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, worst
+     - Setup, across a tile edge
+     - Hold, worst
+     - Hold, across a tile edge
+   * - func, SS
+     - -155.7 ps
+     - -131.2 ps
+     - -20.1 ps
+     - -20.1 ps
+   * - func, FF
+     - 76.8 ps
+     - 76.8 ps
+     - -51.0 ps
+     - -51.0 ps
+   * - shift, SS
+     - 1,303.5 ps
+     - 1,303.5 ps
+     - -20.1 ps
+     - -20.1 ps
+   * - shift, FF
+     - 1,608.5 ps
+     - 1,608.5 ps
+     - -51.0 ps
+     - -51.0 ps
+
+FLAT TIMING FAIL. The ``scan_en`` tree cleared the shift setup miss of the placed run
+(-292.5 ps, now +1,303.5 ps). Setup in func is the top's class table path, seen by sign-off
+too. The worst hold paths run from the broadcast registers into the tiles' feature registers
+(``g_row[0].u_broadcast.vec_feat[10]`` to ``u_tile_r0_c0/vector_feature_q[10]``, -51.0 ps at
+FF), 18 ps worse than sign-off of the top reads at the tile's pin (-32.9 ps): the tile kept
+only 3.3 ps of hold margin after routing, not the 4 to 6 ps that flat timing needs.
+
+Each session reports 1,658 drivers without parasitics and 25 with partial ones. The partial
+ones are the top's delay-buffer nets whose names the netlist could not hold (array_signoff_whole.rst,
+run 1). The 1,658 have not been traced yet, so these figures are estimates for those nets.

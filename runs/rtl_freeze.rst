@@ -17,7 +17,7 @@ area, every flop counted as the scan flop that replaces it, at the specified sta
 utilization of 58%. The top's die follows from the tile by the floorplan of
 ``flow/scripts/array_floorplan.tcl`` (a 25 um west strip, a 15 um south strip, 4 um gaps between
 columns, a 10 um channel above each row and 2 um at the east edge, on the 0.432 um by 0.27 um
-grid). Both figures come from the floorplan stages of the build at commit 67068b1, which read
+grid). Both figures come from the floorplan stages of the build at commit fab6980, which read
 the frozen RTL:
 
 .. code-block:: text

@@ -158,3 +158,12 @@ Not checked
 - The top has not been routed, so it was simulated only as placed. While the tile is routed
   and the top is not, ``make scan-shift`` takes the routed tile and the placed top, whose chain
   report still matches it.
+
+Routed databases
+----------------
+
+On the routed and signed-off tile (commit fab6980) the simulation passes: chains of 585, 585,
+585 and 586 flops shift their full length (``SCAN SHIFT PASS``). On the first routed top it did
+not run: Icarus stopped on the written netlist, where a delay buffer of the clock trees and its
+net had one name (``axi_clk_delay_0``, array_signoff_whole.rst, run 1). The top's run waits for
+the rebuilt top.

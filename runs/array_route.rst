@@ -1,0 +1,109 @@
+Top from placement to GDS
+=========================
+
+The first pass of the top (``signal_array``) from placement to GDS, with the views of the
+signed-off tile. Stages and their scripts are in the physical design document, sections Top
+clock trees and Routing. This record gives what each trial showed and what followed.
+
+Trials on the way
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What the run showed
+     - Fix
+   * - the builder's own tree over tiles, gates and registers
+     - the top's registers clocked from 310 to 694 ps, 500 ps apart, because the clock gates
+       sat on the builder's macro trunk with no insertion delay
+     - two sessions: the top's own tree with the tiles cut off, then the tiles' tree from a
+       root at the port; delay buffers balance the groups
+   * - the tiles' tree built in the same session
+     - CTS-0065 (normalized values out of range) on the second ``clock_tree_synthesis``
+     - a second session, started by the stage itself
+   * - ``axi_clk`` balanced to ``clk`` at SS
+     - 123 ps apart at FF, hold -59 ps from ``u_axi_slave.write_data`` to ``u_cfg_bus.stage_data``
+     - balanced at FF (the hand-off has 600 ps of setup slack at SS)
+   * - one hold pass after the tree
+     - RSZ-0064, -53 ps left on the west edge's input registers; a second pass cleared them
+       (636 buffers) on the trial
+     - two passes
+   * - the top row's adder as placed
+     - -150.5 ps after the tree: part of the cone sat in the channel of row 2, 80 um away
+     - the row's cone is moved back into its channel before the tree (143 of 715 cells in
+       row 3); an inclusive region was tried first and failed legalization (DPL-0036)
+   * - port buffers held dont_touch through the placer
+     - RSZ-3006 in the placer's own repair
+     - buffers put back after each repair instead
+   * - repair at global route on global-route parasitics
+     - after 10 minutes the second hold pass was still in the router's
+       ``updateDirtyRoutes`` (seen with gdb)
+     - repair on placement parasitics, then a whole global route
+
+Results
+-------
+
+From the flow's own sessions of the build after commit 1c104d2 (SS for setup, hold the worse
+of SS and FF; the groups' clock arrival from ``6_cts_skew.rpt``):
+
+.. code-block:: text
+
+   before balancing: gated registers 420.7 ps (1404), ungated 422.2 ps (368)
+   before balancing: top registers 421.0 ps, tile flops 540.5 ps (pins plus 193.7 ps)
+   after 5 delay buffers at the clk root: top registers 544.2 ps, tile flops 540.0 ps
+   hand-off at FF before balancing: clk 347.7 ps, axi_clk 71.1 ps
+   hand-off after 20 delay buffers at the axi_clk root: clk 347.7 ps, axi_clk 351.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS
+     - TNS
+     - Hold SS, FF
+     - Overflow
+     - Router violations
+   * - placement, ideal clocks
+     - -32.09 ps
+     - -115.15 ps
+     - -23.07 ps
+     -
+     -
+   * - clock trees, repaired (1,595 hold buffers)
+     - -22.38 ps
+     - -69.92 ps
+     - 5.47, -1.59 ps
+     -
+     -
+   * - global route, repaired on placement parasitics, timed on the global routes
+     - -149.61 ps
+     - -2,865 ps
+     - -13.61, -49.71 ps
+     - 0
+     -
+   * - routed, filled, extracted (first routed top)
+     - -155.67 ps
+     - -3,342 ps
+     - -23.81, -32.92 ps
+     - 0
+     - 0
+
+At global route the worst setup paths run from ``u_input.vector_id[0]`` through the class
+table to ``vec_class`` of the broadcast registers of rows 2 and 3 (-149.6 ps), and the worst
+hold paths end on the tiles' input pins (-49.7 ps at FF, from the broadcast and configuration
+registers). Repair on placement parasitics did not see either: its estimate of the long wires
+to the upper rows is short of the global routes'. Both need an ECO on the routed top, on
+extracted parasitics.
+
+Detailed routing converged to 0 violations (4,440 after the first pass). Global routing used
+at most 18% of any layer and left no overflow. The GDS merges the tile's GDS for the sixteen
+instances (``[INFO] All LEF cells have matching GDS/OAS cells``). After routing, setup at SS
+is -155.7 ps on the class table path and hold at FF -32.9 ps on the tiles' inputs, as the
+global routes predicted. Sign-off of this build is run 1 in array_signoff_whole.rst.
+
+.. image:: signal_array_routed.png
+   :width: 300
+
+The first routed top: sixteen tiles with the M7 straps over them, the west and south strips
+and the channels.

@@ -1,0 +1,60 @@
+Whole sign-off of the top
+=========================
+
+Run 1
+-----
+
+``signoff run signoff/signal_array.toml -j 8 --record`` ran whole on the first routed top
+(array_route.rst), built at commit 1c104d2 with the top's global route stage. It fails. One
+fault in our flow stopped every check that reads the written netlist: the delay buffers that
+balance the clock trees took the same name as their output nets (``axi_clk_delay_0`` is a cell
+and a wire), which Yosys refuses. The delay buffers' nets also lost their parasitics for the
+same reason. ``array_cts.tcl`` now names the nets ``*_net_N``, and the top was rebuilt from its
+clock tree stage (run 2 below).
+
+.. code-block:: text
+
+   ERROR rtl, structure, crossings, equiv, power, gatesim
+           yosys exited with 1: .../layout/final.v:29757: ERROR: Cannot add cell `\axi_clk_delay_0'
+           because a signal with the same name was already created
+   OPEN  ir           (the same error; pending row)
+   FAIL  parasitics   25 of 11818 loaded nets have no or partial parasitics: clk_top_delay_4,
+                      axi_clk_delay_0, axi_clk_delay_1, ...
+   FAIL  electrical   slew/func/SS: 551 pins over; worst g_row[1].u_broadcast.vec_feat[2]$_DFF_P_/SI
+                      0.5153 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.15567 ns, u_input.vector_id[2]$_DFF_P_/QN to
+                      g_row[3].u_broadcast.vec_class[1]$_DFF_P_/D; 46 of 5685 endpoints miss
+                      output_setup/func/SS: -0.11346 ns, u_tile_r3_c1/scan_out[1] to scan_out[5]
+                      hold/func/FF: -0.032923 ns, g_row[0].u_broadcast.vec_class[0]$_DFF_P_/QN to
+                      u_tile_r0_c0/vec_class[0]; 197 of 5685 endpoints miss
+   FAIL  clocks       port_skew/func/SS/clk: 0.067998 ns (at most 0.04715),
+                      g_row[0].u_broadcast.vec_feat[36]$_DFF_P_/CLK; 35 of 130 port registers over
+                      slew/func/TT: 108.94 ps (at most 60), u_cfg_bus.cfg_we[7]$_SDFF_PP0_/CLK
+   PASS  lock, design, size, placement, corners, coverage, grid, bench, exceptions, constrained,
+         sdc, macros, routing, lvs, mutants
+
+DRC had not finished when this record was written, and the run's last lines (drc, levels,
+record) are therefore not given here.
+
+What the misses say:
+
+- Setup (-155.7 ps): ``u_input.vector_id`` fans out through buffers to the class table's
+  256-entry read and then to the broadcast registers of rows 2 and 3, 250 um and more away.
+  The read and the long wire do not fit one cycle as placed. The fix is in the floorplan or
+  the RTL (a class register per row, or the read one stage earlier), and needs a review.
+- ``scan_out`` in the functional mode (-113.5 ps): each column's chain ends in row 3, at the
+  north edge, and returns to its port on the south edge. The return wire needs repeaters
+  sized for it, or the chain can end on the row nearest the port.
+- Hold (-32.9 ps at FF, 197 endpoints): paths into the tiles' input pins from the broadcast
+  and configuration registers. Repair at global route ran on placement parasitics and saw
+  none of them; an ECO hold pass on the routed top, on extracted parasitics, is the fix.
+- Slew (551 pins over 320 ps): long scan nets (``SI`` pins) and the class table's read;
+  repair_design at global route ran on placement estimates.
+- Clock slew at TT (108.9 ps against 60) and port skew at ``clk`` (68 ps against 47 ps):
+  the ``u_cfg_bus`` and broadcast registers near the west edge sit on branches of the tree
+  that are later or slower than the mean.
+
+Run 2
+-----
+
+On the top rebuilt with the renamed delay-buffer nets. See the README for its state.

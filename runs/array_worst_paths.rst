@@ -1,0 +1,91 @@
+Worst paths of the first routed top
+===================================
+
+Excerpts of the sign-off command's timing reports (build/signoff/signal_array/timing/) from
+the first whole run of the top (array_signoff_whole.rst, run 1). The clock network lines of the
+delay buffers and clock buffers are left out. Times in ns.
+
+Setup, func, SS
+---------------
+
+.. code-block:: text
+
+   Startpoint: u_input.vector_id[2]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: g_row[3].u_broadcast.vec_class[1]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1    5.2774    0.0460    0.0214    0.0214 ^ clk (in)
+                       0.0197    0.0007    0.4901 ^ u_input.vector_id[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    7.3131    0.0839    0.0968    0.5869 v u_input.vector_id[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        2   12.1143    0.0662    0.0601    0.6471 v place5007/Y (BUFx2_ASAP7_75t_L)
+       37   27.7107    0.0663    0.0822    0.7293 v place5006/Y (BUFx5_ASAP7_75t_L)
+       23   21.4883    0.0367    0.0657    0.7950 v place5005/Y (BUFx10_ASAP7_75t_L)
+        1    0.7994    0.0294    0.2077    1.0713 v _09809_/Y (OA211x2_ASAP7_75t_L)
+        1    0.9911    0.0207    0.0380    1.1093 v _09810_/Y (OR3x1_ASAP7_75t_L)
+        1    1.3816    0.0236    0.0466    1.1560 v _09811_/Y (OA211x2_ASAP7_75t_L)
+        1    8.9206    0.0906    0.0706    1.2266 v _09812_/Y (OR3x1_ASAP7_75t_L)
+        1    1.1756    0.0173    0.0447    1.2713 v _09813_/Y (AND3x1_ASAP7_75t_L)
+        1    1.5322    0.0249    0.0399    1.3112 v _09814_/Y (OR3x1_ASAP7_75t_L)
+        2   24.7353    0.1119    0.0371    1.3483 v _10070_/Y (AO31x2_ASAP7_75t_SL)
+        3   25.8727    0.0795    0.1157    1.4640 v place3932/Y (BUFx3_ASAP7_75t_SL)
+                       0.1904    0.0589    1.5229 v g_row[3].u_broadcast.vec_class[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           1.5229   data arrival time
+                                 0.9430    0.9430   clock clk (rise edge)
+                                 0.0000    0.9430   clock source latency
+        1    4.7805    0.0423    0.0176    0.9606 ^ clk (in)
+        1    1.0103    0.0210    0.0477    1.3443 ^ g_row[3].u_broadcast.u_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+                       0.0148    0.0004    1.4018 ^ g_row[3].u_broadcast.vec_class[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0280    1.3738   clock uncertainty
+                                 0.0271    1.4009   clock reconvergence pessimism
+                                -0.0337    1.3672   library setup time
+                                           1.3672   data required time
+   -------------------------------------------------------------------------------------
+                                           1.3672   data required time
+                                          -1.5229   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -0.1557   slack (VIOLATED)
+
+Hold, func, FF
+--------------
+
+.. code-block:: text
+
+   Startpoint: g_row[0].u_broadcast.vec_class[0]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_tile_r0_c0 (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1    5.3295    0.0207    0.0093    0.0093 ^ clk (in)
+        1    1.2274    0.0103    0.0178    0.2008 ^ g_row[0].u_broadcast.u_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+                       0.0321    0.0088    0.2463 ^ g_row[0].u_broadcast.vec_class[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        1    1.4807    0.0156    0.0339    0.2801 ^ g_row[0].u_broadcast.vec_class[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    1.5667    0.0075    0.0129    0.2931 ^ hold6215/Y (BUFx2_ASAP7_75t_L)
+        2    4.0612    0.0143    0.0142    0.3073 ^ hold5992/Y (BUFx2_ASAP7_75t_L)
+        4   53.4634    0.1297    0.0227    0.3300 v _12154_/Y (INVx2_ASAP7_75t_L)
+                       0.1303    0.0041    0.3341 v u_tile_r0_c0/vec_class[0] (signal_tile)
+                                           0.3341   data arrival time
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1    5.7736    0.0220    0.0111    0.0111 ^ clk (in)
+        1    1.4294    0.0064    0.0226    0.0894 ^ clk_tiles_root/Y (BUFx12_ASAP7_75t_L)
+        3   50.4552    0.0117    0.0282    0.1518 ^ max_length5399/Y (BUFx16f_ASAP7_75t_SL)
+                       0.0750    0.0232    0.2936 ^ u_tile_r0_c0/clk (signal_tile)
+                                 0.0080    0.3016   clock uncertainty
+                                -0.0031    0.2985   clock reconvergence pessimism
+                                 0.0685    0.3670   library hold time
+                                           0.3670   data required time
+   -------------------------------------------------------------------------------------
+                                           0.3670   data required time
+                                          -0.3341   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -0.0329   slack (VIOLATED)

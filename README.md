@@ -8,51 +8,58 @@ Coefficients, weights and the 256-entry class table are written over an AXI4-Lit
 array is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with 27 multiplier lanes per
 tile: one vector every 3 cycles and a latency of 15 cycles.
 
-![Placed top: sixteen tiles, channels above each row, west and south strips](runs/signal_array_placed.png)
+![Routed top: sixteen tiles, channels above each row, west and south strips](runs/signal_array_routed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed on the designed floorplan at
-the real clock, and the tile is routed to GDS with its hand-off views. The top has no clock tree
-or routing yet, and no whole `signoff run` has been made at either level. `signoff/pending` lists
-every known miss with its figure.
+**Status: the tile is signed off; the top is not.** `signoff run signoff/signal_tile.toml` ends in
+SIGNOFF PASS on the routed tile (runs/tile_signoff_whole.rst). The top is routed to GDS from
+committed files and its whole sign-off has been run; its misses stand in `signoff/pending` with
+their figures (runs/array_route.rst, runs/array_signoff_whole.rst). The RTL is frozen at commit
+88f0539, with the outline derived from it (runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Placement figures are from commit bca0e85, the routed tile from commit ab60a81 (rebuilt with the
-stitching fix; same timing as the first routed tile of commit 0eacd30), and the verification
-figures from commit 1251e01. The run
-records are in `runs/`.
+The tile's figures are from the build of commit fab6980 and its whole sign-off (commit 1c104d2),
+the top's from the build and runs recorded in runs/array_route.rst, and the verification figures
+from the sign-off runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, tile | 943 ps | routed, extracted: setup +6.9 ps in every mode and corner (sign-off's timing group) | runs/tile_route.rst, runs/tile_signoff.rst |
-| Core clock at SS, 5% OCV, top | 943 ps | placed, ideal clocks: WNS -5.3 ps | runs/array_placement.rst |
-| Hold at SS and FF, tile | 0 ps, with 4 to 6 ps kept for flat timing | func: 0.39 ps at SS, 3.01 ps at FF in the flow; sign-off finds scan-port misses up to -37.8 ps in shift | runs/tile_signoff.rst |
+| Core clock at SS, 5% OCV, tile | 943 ps | setup +5.2 ps, hold +0.4 ps over every mode and corner (sign-off) | runs/tile_signoff_whole.rst |
+| Core clock at SS, 5% OCV, top | 943 ps | first routed top: setup -155.7 ps (class table to rows 2 and 3), hold -32.9 ps at FF into the tiles; open | runs/array_signoff_whole.rst, run 1 |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, DRC and mutants included) | runs/tile_signoff_whole.rst |
+| Top whole sign-off | SIGNOFF PASS | FAIL in run 1 (netlist names of the tree's delay buffers, slack, slew, clock skew); rebuilt for run 2 | runs/array_signoff_whole.rst |
 | Throughput | at least 265 M vectors/s | 353.5 M vectors/s (3 cycles a vector) | bench `+test=workload`, runs/verification.rst |
 | Latency, input register to score | at most 19 cycles | 15 cycles | bench `+test=workload` |
-| Tile starting utilization | 58% | 57.8% (74.79 um square tile); 64% after the tree and repair | runs/tile_placement.rst |
+| Tile starting utilization | 58% | 57.8% (74.79 um square tile, frozen); 66% routed | runs/rtl_freeze.rst, runs/tile_scan_ports.rst |
 | Channels between tiles | at most 10 um | 9.99 um rows, 3.83 um columns | runs/array_placement.rst |
-| SLVT share | at most 32% of cells | tile 1.1% routed, top 1.2% placed | runs/tile_route.rst, runs/array_placement.rst |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | vectorless estimate: tile 4.4%, top 22.9%; open | runs/ir_estimate.rst |
-| Scripted register offsets | within 1 um, fixed when routed | 0.000 um for all 785, FIXED in the routed tile | runs/tile_route.rst |
+| SLVT share | at most 32% of cells | tile 0.8% routed, top 4.9% after the tree | runs/tile_scan_ports.rst, runs/array_route.rst |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.31% on the workload (sign-off); top not yet measured | runs/tile_signoff_whole.rst |
+| Scripted register offsets | within 1 um, fixed when routed | 0.000 um for all 785, FIXED in the routed tile | runs/tile_scan_ports.rst |
 | Tile cells | about 22,000 (limit 44,000) | 22,475 at synthesis | runs/lane_count.rst |
 | Top's own cells | about 12,000 (limit 24,000) | 7,539 at synthesis | runs/lane_count.rst |
-| Port budgets, uncertainty, derates | as specified | early sign-off passes at both levels; sdc passes on the routed tile | runs/signoff_early.rst |
-| Bench, coverage, mutants | pass | pass: coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20 | runs/verification.rst |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass at both levels; coverage 100%; mutants 30/30 over all modules on seeds 1 to 3, control 19/20, 20/20, 20/20 | runs/tile_signoff_whole.rst, runs/mutant_seeds.rst |
 | No control output unknown after reset | none | none, on the RTL and the synthesized netlists | runs/four_state.rst |
-| Scan shift through every chain | every chain | fails on the databases built before the stitching fix | runs/scan_shift.rst |
-| Flat timing | no negative slack | shift setup -292.5 ps at SS on scan_en (placed netlists) | runs/flat_timing.rst |
+| Scan shift through every chain | every chain | tile: pass on the routed tile; top: not yet run on a readable netlist | runs/scan_shift.rst |
+| Flat timing | no negative slack | func setup -155.7 ps, hold -51.0 ps at FF; shift setup +1,303.5 ps | runs/flat_timing.rst |
 
 ## Open
 
-- The top: clock trees, hold repair, routing and GDS. Then the whole `signoff run` at both levels.
-- The routed tile (rebuilt with the stitching fix, gatesim 20 of 20) still needs buffers on the
-  scan ports and `scan_en` timed in the flow's sessions, to clear the tile's `electrical` and
-  shift-hold misses. The hold margin of 4 to 6 ps for flat timing was lost in detailed routing.
-- `scan_en` is built as a chain of repair buffers at both levels, which fails flat shift timing.
-- Static IR drop: the vectorless power estimate (11.4 W/mm2 in a tile) is about ten times the
-  plan's, and both grids miss their shares on it. It needs the workload's activity.
-- The second mutant draw (`--seed 2`) leaves one survivor: a coefficient byte gate with an
-  inverted clock, seen only by a vector that reads the byte at the last edge before it lands.
+- The top's whole sign-off. Run 1 stopped in every netlist check on a fault of ours (the
+  clock trees' delay buffers and their nets shared names); the top was rebuilt from its clock
+  tree stage with the names fixed, for run 2.
+- Top timing: setup -155.7 ps from `u_input.vector_id` through the class table to the broadcast
+  registers of rows 2 and 3, and `scan_out` in the functional mode -113.5 ps (each chain returns
+  from row 3 to the south edge). Hold -32.9 ps at FF into the tiles' inputs, which repair at
+  global route (on placement estimates) did not see; it needs an ECO on the routed top. 551
+  pins over the slew limit, clock slew at TT and port skew at `clk`.
+- Flat timing fails on the same paths, and hold into the tiles is 18 ps worse flat than at the
+  tile's pin: the tile kept 3.3 ps of hold after routing, not the 4 to 6 ps that flat timing
+  needs. 1,658 drivers without parasitics in the flat run are not traced yet.
+- The IR drop of the top and the sum of both levels against 3% are not measured yet.
+- `make signoff` has not been run from a clean checkout; its steps have been run one by one.
+- Mutant 91 of the `--seed 1` draw survives: the configuration hand-off's acknowledge toggle
+  inverted into a flip at every `clk` edge. `axi_clk` samples the toggle only on the edges where
+  the two agree, so no port can change; this rests on that reasoning, not on a proof.
 - DROP_COUNT saturation runs outside the sign-off bench (`scripts/bench_lanes.sh 27 saturation`,
   in CI), because it needs about 98,000 cycles.
 
@@ -76,12 +83,17 @@ ASAP7 platform, Yosys with read_slang, Verilator and Icarus Verilog, as installe
 machine. Only SIGNOFF PASS from `signoff` is sign-off.
 
 - Test command (CI runs it through `.ci/run`): `make check`. It checks the model against its
-  cases, runs `signoff run --only lock,design,bench` at both levels and the mutants at the top, the
-  bench at 16 and 20 lanes and the saturation run, the four-state reset simulation, the tile's flow
-  through global placement, early sign-off of both levels and the floorplan check.
-- Flow: `make flow-tile` (tile through placement), `make route-tile` (tile to GDS and views),
-  `make flow-array`, `make groute-array`, `make ir-estimate`.
-- Own checks: `make four-state`, `make scan-shift`, `make flat-timing`.
-- Whole sign-off of a level: `make signoff-tile`, `make signoff-array`.
+  cases, runs `signoff run --only lock,design,bench,coverage` at both levels (90% of lines and
+  branches) and the mutants at the top, the bench at 16 and 20 lanes and the saturation run, the
+  four-state reset simulation, the tile's flow through global placement, early sign-off of both
+  levels and the floorplan check.
+- Flow: `make flow-tile` (tile through placement), `make route-tile` (tile to GDS, LEF and SS, TT
+  and FF Liberty), `make flow-array`, `make cts-array`, `make route-array` (top to GDS),
+  `make ir-estimate`. Each stage reruns when the content of its inputs changes.
+- Sign-off: `make signoff` builds both levels to GDS, runs `signoff run` whole at each, then our own
+  checks (`make own-checks`: scan shift simulation, flat timing on the routed databases, the
+  four-state simulation, the floorplan and target check on both final databases, and the IR sum of
+  both levels against 3%). It fails if any step fails. `make signoff-tile` and `make signoff-array`
+  run the command alone.
 
 `build/` is a scratch folder and is never committed.
