@@ -175,14 +175,16 @@ set out [open $skew_report w]
 
 # Delay buffers on the side that is clocked early, until the tiles' flops and the top's
 # registers are clocked within 10 ps of each other on average
-# One buffer between a net and the given loads, placed at the first load
+# One buffer between a net and the given loads, placed at the first load. The buffer and
+# its net take different names, since the written netlist cannot hold a cell and a wire
+# of one name.
 proc delay_root {load_iterms name} {
   global block
   set index 0
   while {[$block findInst ${name}_$index] ne "NULL"} { incr index }
   set net [[lindex $load_iterms 0] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_$index]
-  set new_net [odb::dbNet_create $block ${name}_$index]
+  set new_net [odb::dbNet_create $block ${name}_net_$index]
   $new_net setSigType CLOCK
   lassign [[lindex $load_iterms 0] getInst] load_inst
   $buffer setLocation {*}[$load_inst getLocation]
