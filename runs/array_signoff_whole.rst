@@ -31,10 +31,19 @@ clock tree stage (run 2 below).
                       g_row[0].u_broadcast.vec_feat[36]$_DFF_P_/CLK; 35 of 130 port registers over
                       slew/func/TT: 108.94 ps (at most 60), u_cfg_bus.cfg_we[7]$_SDFF_PP0_/CLK
    PASS  lock, design, size, placement, corners, coverage, grid, bench, exceptions, constrained,
-         sdc, macros, routing, lvs, mutants
+         sdc, macros, routing, lvs, mutants, goals
 
-DRC had not finished when this record was written, and the run's last lines (drc, levels,
-record) are therefore not given here.
+   PASS  drc          3 of 3 items passed, 2422 s
+   FAIL  levels       fail signal_tile: no run of its own has judged this GDS
+   SIGNOFF FAIL signal_array (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure,
+     crossings, power, parasitics, clocks, electrical, levels; open: ir, slack
+
+DRC passes on the top's GDS with the tile's merged in (2,422 s on 8 cores, most of the run).
+The levels check failed because the tile's GDS had been streamed again after the tile's passing
+run (the Makefile's stamp fault, since fixed, reran the tile's final stage): the bytes differ
+though the layout is the same. The tile was run whole again on that GDS for the top's run 2.
+The run wrote the top's figures to runs/signoff.csv (``--record``): setup -0.15567 ns, hold
+-0.032923 ns, 7,620 cells of the top's own, 305.8 mm of wire.
 
 What the misses say:
 

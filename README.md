@@ -27,7 +27,7 @@ from the sign-off runs named in the last column.
 | Core clock at SS, 5% OCV, tile | 943 ps | setup +5.2 ps, hold +0.4 ps over every mode and corner (sign-off) | runs/tile_signoff_whole.rst |
 | Core clock at SS, 5% OCV, top | 943 ps | first routed top: setup -155.7 ps (class table to rows 2 and 3), hold -32.9 ps at FF into the tiles; open | runs/array_signoff_whole.rst, run 1 |
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, DRC and mutants included) | runs/tile_signoff_whole.rst |
-| Top whole sign-off | SIGNOFF PASS | FAIL in run 1 (netlist names of the tree's delay buffers, slack, slew, clock skew); rebuilt for run 2 | runs/array_signoff_whole.rst |
+| Top whole sign-off | SIGNOFF PASS | run 1 FAIL: netlist checks stopped on the tree's delay-buffer names (fixed), slack, slew, clock skew, levels; DRC, LVS trace, routing, bench, mutants pass | runs/array_signoff_whole.rst |
 | Throughput | at least 265 M vectors/s | 353.5 M vectors/s (3 cycles a vector) | bench `+test=workload`, runs/verification.rst |
 | Latency, input register to score | at most 19 cycles | 15 cycles | bench `+test=workload` |
 | Tile starting utilization | 58% | 57.8% (74.79 um square tile, frozen); 66% routed | runs/rtl_freeze.rst, runs/tile_scan_ports.rst |
