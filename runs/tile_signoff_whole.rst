@@ -41,8 +41,14 @@ from commit fab6980 with the pending rows of this commit, ends in SIGNOFF PASS.
      - PASS
      -
      -
+   * - 4, same database, GDS streamed again
+     - PASS
+     -
+     - the top's levels check reads this run
 
-The figures of run 3 are in runs/signoff.csv (written by run 2 with ``--record`` and compared
+Run 4 was needed because the tile's GDS was streamed again after run 3 (a fault in the
+Makefile's stamps, since fixed, reran the final stage), and the top's levels check asks for a
+passing run on the very GDS. Its figures equal run 3's. The figures of run 3 are in runs/signoff.csv (written by run 2 with ``--record`` and compared
 within 2% by run 3). Setup slack is 5.2 ps and hold slack 0.4 ps over every mode and corner.
 Power on the workload is 4.37 mW at SS and the static drop is 0.31% on VDD and 0.29% on VSS,
 within the tile's 0.5% share of the IR budget.
