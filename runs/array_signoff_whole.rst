@@ -66,4 +66,31 @@ What the misses say:
 Run 2
 -----
 
-On the top rebuilt with the renamed delay-buffer nets. See the README for its state.
+``signoff run signoff/signal_array.toml -j 8`` on the top rebuilt from its tree stage with the
+delay-buffer nets renamed (commit 45cf235; same timing within 2 ps). The netlist checks now read
+the netlist. The lines below are those printed before this record was written; DRC, levels and
+the verdict had not come out yet.
+
+.. code-block:: text
+
+   FAIL  structure    fail constant_output: s_axi_bresp[0], s_axi_rresp[0]
+   FAIL  equiv        fail macros: 16 of 1904 macro inputs differ from the synthesised netlist:
+                      u_tile_r0_c3/scan_in[0], ...
+   PASS  parasitics   3 of 3
+   OPEN  electrical   slew/func/SS: 551 pins over (pending)
+   OPEN  slack        setup/func/SS -0.15567 ns; hold/func/FF -0.032039 ns, 201 endpoints (pending)
+   OPEN  clocks       (pending)
+   FAIL  rtl          error registers: 24 of 1881 registers' next states are undecided, with
+                      differences elsewhere; fail macros: 16 tile scan_in pins differ from the RTL
+   PASS  gatesim      20 of 20
+   PASS  power        4 of 4 (the tiles count by their Liberty power only, an estimate)
+   OPEN  ir           fail drop/VDD: 11.476 % (at most 2.5), 72.3 mV at _12354_ (98.982, 175.77)
+   PASS  lock, design, size, corners, crossings, grid, placement, coverage, macros, constrained,
+         exceptions, sdc, bench, routing, lvs, mutants
+
+Since then the two constant response bits stand under ``[[allow]]`` with their reason (a
+``--only equiv,structure`` run then passes structure, 7 of 7), and the rewired tile inputs
+(equiv and rtl) and the IR drop are pending with their figures. The scan shift simulation and
+flat timing were run again on this build: the tile passes its scan shift again (the top's part
+was still running), and flat timing gives the same picture as on the first build (func setup
+-155.7 ps at SS, hold -50.1 ps at FF into the tiles).

@@ -33,7 +33,7 @@ from the sign-off runs named in the last column.
 | Tile starting utilization | 58% | 57.8% (74.79 um square tile, frozen); 66% routed | runs/rtl_freeze.rst, runs/tile_scan_ports.rst |
 | Channels between tiles | at most 10 um | 9.99 um rows, 3.83 um columns | runs/array_placement.rst |
 | SLVT share | at most 32% of cells | tile 0.8% routed, top 4.9% after the tree | runs/tile_scan_ports.rst, runs/array_route.rst |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.31% on the workload (sign-off); top not yet measured | runs/tile_signoff_whole.rst |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.31% (sign-off, PASS); top 11.48% on VDD in run 2, over its share (estimate: tiles by Liberty power) | runs/tile_signoff_whole.rst, runs/array_signoff_whole.rst |
 | Scripted register offsets | within 1 um, fixed when routed | 0.000 um for all 785, FIXED in the routed tile | runs/tile_scan_ports.rst |
 | Tile cells | about 22,000 (limit 44,000) | 22,475 at synthesis | runs/lane_count.rst |
 | Top's own cells | about 12,000 (limit 24,000) | 7,539 at synthesis | runs/lane_count.rst |
@@ -55,7 +55,10 @@ from the sign-off runs named in the last column.
 - Flat timing fails on the same paths, and hold into the tiles is 18 ps worse flat than at the
   tile's pin: the tile kept 3.3 ps of hold after routing, not the 4 to 6 ps that flat timing
   needs. 1,658 drivers without parasitics in the flat run are not traced yet.
-- The IR drop of the top and the sum of both levels against 3% are not measured yet.
+- The top's static drop is 11.48% on VDD (run 2) against its 2.5% share, so the sum of both levels
+  is over 3%; the VDD bump points and the M8/M9 straps need a second look.
+- The tile scan_in pins rewired by stitching leave equiv's and rtl's macro items (and 24 undecided
+  registers) open; the RTL does not yet wire the chains through the tiles.
 - `make signoff` has not been run from a clean checkout; its steps have been run one by one.
 - Mutant 91 of the `--seed 1` draw survives: the configuration hand-off's acknowledge toggle
   inverted into a flip at every `clk` edge. `axi_clk` samples the toggle only on the edges where
