@@ -68,8 +68,7 @@ Run 2
 
 ``signoff run signoff/signal_array.toml -j 8`` on the top rebuilt from its tree stage with the
 delay-buffer nets renamed (commit 45cf235; same timing within 2 ps). The netlist checks now read
-the netlist. The lines below are those printed before this record was written; DRC, levels and
-the verdict had not come out yet.
+the netlist. The lines below are those printed first.
 
 .. code-block:: text
 
@@ -88,9 +87,24 @@ the verdict had not come out yet.
    PASS  lock, design, size, corners, crossings, grid, placement, coverage, macros, constrained,
          exceptions, sdc, bench, routing, lvs, mutants
 
+The run ended after this record was first written:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2482 s
+   FAIL  levels       fail signal_tile: no run of its own has judged this GDS
+   FAIL  record       fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+   SIGNOFF FAIL signal_array (not signed off): 21 passed; failed: equiv, rtl, structure, levels,
+     record; open: ir, slack, clocks, electrical
+
+DRC passes again (245 of the die's 1,224 windows, 128,411 markers in 17 rules that stock blocks
+break too, not judged). The levels check failed because the tile's run 4 was still running
+(its folder emptied) when this run started; ``--only levels`` afterwards passes (1 of 1). The
+record check wants the top's power figure, which run 1 could not write; the next whole run
+needs ``--record``.
+
 Since then the two constant response bits stand under ``[[allow]]`` with their reason (a
 ``--only equiv,structure`` run then passes structure, 7 of 7), and the rewired tile inputs
 (equiv and rtl) and the IR drop are pending with their figures. The scan shift simulation and
-flat timing were run again on this build: the tile passes its scan shift again (the top's part
-was still running), and flat timing gives the same picture as on the first build (func setup
+flat timing were run again on this build: both levels pass the scan shift simulation (runs/scan_shift.rst), and flat timing gives the same picture as on the first build (func setup
 -155.7 ps at SS, hold -50.1 ps at FF into the tiles).

@@ -165,5 +165,17 @@ Routed databases
 On the routed and signed-off tile (commit fab6980) the simulation passes: chains of 585, 585,
 585 and 586 flops shift their full length (``SCAN SHIFT PASS``). On the first routed top it did
 not run: Icarus stopped on the written netlist, where a delay buffer of the clock trees and its
-net had one name (``axi_clk_delay_0``, array_signoff_whole.rst, run 1). The top's run waits for
-the rebuilt top.
+net had one name (``axi_clk_delay_0``, array_signoff_whole.rst, run 1). On the rebuilt top
+(commit 45cf235) it passes with the sixteen routed tiles linked in:
+
+.. code-block:: text
+
+   signal_array: 17 chains, 39337 flops in the netlist with 16 tiles
+     chain expected measured inverted  verdict
+         0     2450     2450       no  pass
+         3     2455     2455      yes  pass
+        16      109      109      yes  pass
+   SCAN SHIFT PASS
+
+Every one of the 17 chains shifts its stitched length (2,450 to 2,455 elements for the column
+chains, 109 for the ``axi_clk`` chain).

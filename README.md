@@ -27,7 +27,7 @@ from the sign-off runs named in the last column.
 | Core clock at SS, 5% OCV, tile | 943 ps | setup +5.2 ps, hold +0.4 ps over every mode and corner (sign-off) | runs/tile_signoff_whole.rst |
 | Core clock at SS, 5% OCV, top | 943 ps | first routed top: setup -155.7 ps (class table to rows 2 and 3), hold -32.9 ps at FF into the tiles; open | runs/array_signoff_whole.rst, run 1 |
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, DRC and mutants included) | runs/tile_signoff_whole.rst |
-| Top whole sign-off | SIGNOFF PASS | run 1 FAIL: netlist checks stopped on the tree's delay-buffer names (fixed), slack, slew, clock skew, levels; DRC, LVS trace, routing, bench, mutants pass | runs/array_signoff_whole.rst |
+| Top whole sign-off | SIGNOFF PASS | run 2 FAIL: equiv and rtl on the rewired tile scan inputs, levels (tile run still going at its start; passes alone), record; open: slack, slew, clock skew, IR; DRC, LVS trace, gatesim, power, bench, mutants pass | runs/array_signoff_whole.rst |
 | Throughput | at least 265 M vectors/s | 353.5 M vectors/s (3 cycles a vector) | bench `+test=workload`, runs/verification.rst |
 | Latency, input register to score | at most 19 cycles | 15 cycles | bench `+test=workload` |
 | Tile starting utilization | 58% | 57.8% (74.79 um square tile, frozen); 66% routed | runs/rtl_freeze.rst, runs/tile_scan_ports.rst |
@@ -39,7 +39,7 @@ from the sign-off runs named in the last column.
 | Top's own cells | about 12,000 (limit 24,000) | 7,539 at synthesis | runs/lane_count.rst |
 | Bench, coverage, mutants | pass, 90% lines and branches | pass at both levels; coverage 100%; mutants 30/30 over all modules on seeds 1 to 3, control 19/20, 20/20, 20/20 | runs/tile_signoff_whole.rst, runs/mutant_seeds.rst |
 | No control output unknown after reset | none | none, on the RTL and the synthesized netlists | runs/four_state.rst |
-| Scan shift through every chain | every chain | tile: pass on the routed tile; top: not yet run on a readable netlist | runs/scan_shift.rst |
+| Scan shift through every chain | every chain | pass on both routed levels: 4 tile chains (585 to 586), 17 top chains (2,450 to 2,455 and 109) | runs/scan_shift.rst |
 | Flat timing | no negative slack | func setup -155.7 ps, hold -51.0 ps at FF; shift setup +1,303.5 ps | runs/flat_timing.rst |
 
 ## Open
