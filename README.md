@@ -44,9 +44,9 @@ from the sign-off runs named in the last column.
 
 ## Open
 
-- The top's whole sign-off. Run 1 stopped in every netlist check on a fault of ours (the
-  clock trees' delay buffers and their nets shared names); the top was rebuilt from its clock
-  tree stage with the names fixed, for run 2.
+- The top's whole sign-off (run 2 on the rebuilt top): FAIL on equiv and rtl (the tile scan inputs
+  rewired by stitching), levels (the tile's run was still going when it started; it passes alone)
+  and record (the top's power figure needs a run with `--record`); the rest is pending or passes.
 - Top timing: setup -155.7 ps from `u_input.vector_id` through the class table to the broadcast
   registers of rows 2 and 3, and `scan_out` in the functional mode -113.5 ps (each chain returns
   from row 3 to the south edge). Hold -32.9 ps at FF into the tiles' inputs, which repair at
