@@ -127,6 +127,11 @@ Power grid and bumps
 The strips and channels repeat the tile's rails and M5 and M6 straps. M7 straps 0.544 um wide
 run north-south over the whole die at 10.8 um for each VDD and VSS pair and land on the tiles'
 M6 straps through V6 arrays at a 0.078 um cut pitch (pdngen's default arrays break V6 spacing).
+The tiles' macro grid keeps a halo of 2 um at the sides and 0.9 um above and below, inside
+the 1.08 um that the rows keep from a tile, so that the channels' M5 straps reach past the
+lowest rail of each channel. With a halo of 1.08 um the straps stopped on that rail's centre
+line, the rail (VDD) got vias only at the west end of its channel, and sign-off read 72 mV
+(11.5%) of drop along it (run 2 of the top).
 Each rail has its own 50 um grid of 16 um bump pads, VDD from (25, 25) and VSS from (50, 50) um.
 Under every pad row and column three 1.6 um straps run on M8 and on M9, 5 um apart, so all three
 lie inside the pad's footprint. V8 is cut at a 0.114 um pitch. The M9 straps are the top's
@@ -289,6 +294,26 @@ A 10 um channel has 208 raw tracks of M4 and 156 of M6. Channels 1 to 3 match th
 signals. Channel 0 carries more because the placer draws configuration and AXI read logic
 from the south strip into it.
 
+Class table in the west strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan keeps the class table in the west strip. The placer put its 512 registers in the
+channel above row 0 instead, between the AXI read logic in the south strip and the
+configuration bus, and spread its 256-entry read over 60 um there; the read of a vector's
+class then crossed the die twice on its way to the broadcast registers of rows 2 and 3 and
+missed setup by 156 ps on the routed top (run 2). After global placement, the top's placement
+script moves the table's registers and clock gates, every gate that their outputs reach before
+a register (the class read and the AXI read), and every gate between registers and the table's
+inputs (the decode of the index and of the write's word and strobes) into the west strip,
+midway between the channels above rows 0 and 3, at half density and in their placed order
+(about 2,700 cells in 21 by 37 um). The placer's timing repair had buffered the nets into the
+table for its old place: those buffers are taken out. The few loads of the index bits outside
+the table (the ID buffer) are split off behind a buffer of their own, every net of the table
+with more than 16 loads gets a tree by location (left to repair_design, an index bit became a
+chain of 15 buffers), and each index register gets a BUFx8 beside it. At placement the class
+read then reaches the broadcast registers at -2.7 ps with ideal clocks, where it was -107 ps
+with the table moved alone.
+
 Power density and IR split
 --------------------------
 
@@ -310,9 +335,17 @@ Synthesis maps every flop to DFFHQN (DFFHQx4 is kept out), and ``scan.tcl`` repl
 the SDFH of the same drive, pin for pin, with SE on ``scan_en``. OpenROAD's ``scan_replace``
 crashes on ASAP7, so the swap is done in odb. After global placement the chains are stitched
 by location along a serpentine over 16 vertical bands, west to east. The tile has four chains
-of 585 or 586 flops. At the top, chain 4c + i first passes a sixteenth of the top's own ``clk``
-flops, then chain i of the four tiles of column c from south to north, and chain 16 holds the
-``axi_clk`` flops. SDFH has only QN, so every stage inverts. The order of each chain is written
+of 585 or 586 flops. At the top, chain 4c + i first passes chain i of the four tiles of column c
+from south to north, as the RTL wires it, then a sixteenth of the top's own ``clk`` flops, and
+chain 16 holds the ``axi_clk`` flops. The tiles come first so that their scan pins stay as the
+RTL and the synthesized netlist have them (with the top's flops first, stitching rewired the 16
+tile ``scan_in`` pins, and the equivalence and RTL checks of run 2 failed on them). Each share
+of the top's flops runs towards its ``scan_out`` port, so that the chain's last flop, the one
+that the functional mode times to the port, is the share's flop nearest the port; before, the
+chains returned from row 3 to the south edge (-113.5 ps in run 2). The top's own placement
+script (``array_place.tcl``) stitches in this order, and cuts each ``scan_out`` port from the
+row 3 tile that the RTL joins it to, with the buffers that the placer's timing repair had put
+between them. SDFH has only QN, so every stage inverts. The order of each chain is written
 to ``build/flow/LEVEL/scan_chains.txt``.
 
 Stitching cuts each ``scan_out`` port from its RTL tie-off, and the old tie cell and its buffer
@@ -403,6 +436,16 @@ arrival of each group:
 Each balance stops within 10 ps. Hold is then repaired twice, because the first pass stops
 short on the west edge's input registers (RSZ-0064).
 
+The builder's own repair of clock nets holds the Liberty's slew limit (320 ps) and left leaf
+wires of up to 240 um along the channels, where the configuration registers of a row sit
+beside their tiles; sign-off read 109 ps of clock slew at TT on them, against its 60 ps. After
+each tree is built, ``repair_clock_nets -max_wire_length 60`` cuts clock wires at 60 um.
+
+Registers on port paths must be clocked within 5% of the period (47 ps) of the mean arrival.
+The score output registers hang from their own clock gate, whose branch came out 55 ps before
+the mean in run 2. After the balancing above, each clock gate whose port registers are more
+than 20 ps early on average gets BUFx4 delay buffers at its output until they are within 20 ps.
+
 The placer spread the top row's adder over two channels, and the path from the return
 registers to the row sum picked up two long wires (-150 ps after the tree). Before the trees
 are built, each row's sum registers and their fan-in cone back to the return registers (500
@@ -419,6 +462,27 @@ the empty sites are filled with plain FILLER cells of all three threshold flavou
 added after routing can break spacing to wires). The database and DEF are written before
 parasitics are extracted with the platform's OpenRCX rules, because extraction drops the
 router's patches from the database.
+
+The top's repair at global routing runs on placement parasitics, which put too little load on
+the long broadcast and configuration nets into the tiles. On the routed top of run 2, 551 pins
+were over the 320 ps slew limit, and hold at FF was 37 ps worse at the tiles' input pins than
+the flow had seen, since the hold time that a tile's view asks at a pin grows with the data
+slew. The global route stage therefore repairs with 20% of slew and capacitance in hand and
+with 40 ps more hold at the tiles' clock pins than the SDC's 8 ps. Flat timing also reads hold
+into the tiles about 18 ps worse than the tiles' views do, because a view leaves out the
+on-chip variation of the tile's own clock tree.
+
+The top then has an ECO stage on the routed database (``array_eco.tcl``, ``9_eco.odb``). A
+session of its own extracts the routed top (extraction drops the router's patches from the
+database in memory, so the repair session never extracts). The repair session reads the SPEF
+into both corners, routes globally afresh for the router's guides, and repairs slew and
+capacitance, then hold at FF and SS with 8 ps of margin and 20 ps more at the tiles' clock pins,
+inside an incremental global route. Cells that kept their master are locked while the new and
+resized ones are legalised, the wires of every net whose pins changed or moved are taken out,
+and the detailed router connects them again. If the router stops with DRT-1231 (a pin without
+access point) on a net that the repair did not touch, that net's wires are taken out too and
+the router runs again, at most three times. If the repair changes nothing, the routing is kept.
+The final stage then fills and extracts the top's ECO database.
 
 The GDS is streamed by KLayout from the DEF with the platform's technology file, its layer map
 and the cells' GDS, and the cells stay instances. The technology file is written beside the DEF,

@@ -95,6 +95,11 @@ for {set row 0} {$row < 4} {incr row} {
 }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+# The builder's own net repair holds the Liberty's slew limit (320 ps), and left leaf
+# wires of up to 240 um along the channels (the configuration registers of a row sit
+# beside their tiles), which gave 109 ps of clock slew at TT against sign-off's 60 ps
+# (run 2 of the top). Clock wires are cut at 60 um.
+repair_clock_nets -max_wire_length 60
 write_db $build/6_cts_top.odb
 exec env LEVEL=$level CTS_PHASE=tiles openroad -no_init -exit flow/scripts/array_cts.tcl \
   > $build/6_cts_tiles.log 2>@1
@@ -115,6 +120,7 @@ $tile_root setPlacementStatus PLACED
 global_connect
 clock_tree_synthesis -clk_nets clk_tiles -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -repair_clock_nets
+repair_clock_nets -max_wire_length 60
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -290,6 +296,58 @@ while {$clk_latency - $axi_latency > 10e-12 && $added < 40} {
 }
 puts $out [format "hand-off after %d delay buffers at the axi_clk root: clk %.1f ps, axi_clk %.1f ps" \
   $added [expr {$clk_latency * 1e12}] [expr {$axi_latency * 1e12}]]
+# Registers on port paths must be clocked near the mean arrival (sign-off's clocks check:
+# 5% of the period, 47 ps). The score output registers hang from their own clock gate,
+# whose branch came out 55 ps before the mean on the routed top (run 2), so a branch of
+# port registers behind a gate that is more than 20 ps early gets delay buffers at the
+# gate's output.
+proc port_registers {} {
+  set found {}
+  set inputs [get_ports {feat_valid feat_id[*] feat_data[*] rst_n}]
+  set outputs [get_ports {score_valid score_id[*] score_value[*]}]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 5000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} { dict set found [get_full_name [$pin instance]] 1 }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port]} { dict set found [get_full_name [$pin instance]] 1 }
+  }
+  return $found
+}
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]
+    if {[llength $driver] != 1} { return NULL }
+    set driver_inst [[lindex $driver 0] getInst]
+    if {[string match ICG* [[$driver_inst getMaster] getName]]} { return $driver_inst }
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  return NULL
+}
+set mean_all [mean_latency clk]
+set branches {}
+dict for {name flag} [port_registers] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set gate [gate_above $inst]
+  if {$gate ne "NULL"} { dict set branches [$gate getName] $name 1 }
+}
+dict for {gate_name names} $branches {
+  set gate [$block findInst $gate_name]
+  set latency [mean_latency clk $names]
+  set added 0
+  while {$mean_all - $latency > 20e-12 && $added < 8} {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    delay_root [lmap it [$gated_net getITerms] {expr {[$it isOutputSignal] ? [continue] : $it}}] port_clk_delay
+    incr added
+    set latency [mean_latency clk $names]
+  }
+  puts $out [format "port registers behind %s (%d): %d delay buffers, %.1f ps against the mean %.1f ps" \
+    $gate_name [dict size $names] $added [expr {$latency * 1e12}] [expr {$mean_all * 1e12}]]
+}
 close $out
 tee -quiet -append -file $skew_report {report_clock_skew}
 tee -quiet -append -file $skew_report {report_clock_latency -clock clk}

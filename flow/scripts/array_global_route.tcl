@@ -24,8 +24,14 @@ tee -quiet -append -file $summary {report_worst_slack -min}
 # Repair on placement parasitics, then a fresh global route of the repaired netlist. On
 # global-route parasitics every hold buffer made the router update its neighbourhood
 # (updateDirtyRoutes), and the second hold pass had not ended after 10 minutes.
+# On the routed top the long nets came out slower than their placement estimate: 551 pins
+# over the 320 ps slew limit, and hold at FF 37 ps worse at the tiles' input pins, whose
+# hold time grows with the data slew (run 2). Repair here therefore keeps 20% of slew and
+# capacitance in hand, and 40 ps more hold at the tiles' clock pins than the SDC's 8 ps;
+# the ECO stage then repairs on extracted parasitics. Both are this session's only.
+set_clock_uncertainty -hold 48 [get_pins u_tile_*/clk]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -skip_buffer_removal
 
 # Hold keeps 5 ps at the top, as at its tree: with the tile's 18 ps the top took thousands

@@ -44,7 +44,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles: the top's M7 straps land on each tile's M6 supply pins
-define_pdn_grid -name tiles -macro -cells signal_tile -halo {2.0 1.08 2.0 1.08}
+# The halo above and below a tile is 0.9 um, short of the 1.08 um that the rows keep from
+# the tile: with 1.08 the channel's M5 straps stopped on the centre line of its lowest
+# rail (VDD), which then got vias only at the west end of the channel, and sign-off read
+# 72 mV of drop (11.5%) along it in every channel (run 2 of the top).
+define_pdn_grid -name tiles -macro -cells signal_tile -halo {2.0 0.9 2.0 0.9}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

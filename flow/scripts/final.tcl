@@ -1,6 +1,7 @@
 # Fill, the final database, DEF and netlist, then extracted timing at SS and FF
 source flow/scripts/setup.tcl
-read_db $build/8_route.odb
+# The top's routed database passes its ECO stage first
+read_db $build/[dict get {signal_tile 8_route.odb signal_array 9_eco.odb} $level]
 source flow/scripts/reports.tcl
 
 # Fill

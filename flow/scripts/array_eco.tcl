@@ -1,0 +1,152 @@
+# Repair of the routed top on its extracted parasitics: slew and capacitance, then hold at
+# both corners, with only the new and resized cells legalised and only their nets routed
+# again. Repair up to global routing runs on placement parasitics, which put too little
+# load on the long broadcast and configuration nets into the tiles: their slew, and with
+# it the hold time that the tiles' views ask at those pins, came out higher on the routed
+# top (hold -32 ps at FF on 201 tile input pins, 551 pins over the slew limit, run 2).
+# Extraction drops the router's patches from the database in memory, so the routed
+# database is extracted in a session of its own, which this script starts
+# (ECO_PHASE=extract), and the repair session never writes an extracted database.
+source flow/scripts/setup.tcl
+if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"} {
+  read_db $build/8_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/9_eco_routed.spef
+  exit
+}
+exec env LEVEL=$level ECO_PHASE=extract openroad -no_init -exit flow/scripts/array_eco.tcl \
+  > $build/9_eco_extract.log 2>@1
+read_db $build/8_route.odb
+set flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc flow/sdc/$level.func.sdc
+apply_session_settings
+source flow/scripts/reports.tcl
+
+# Flat timing of the whole array read hold into the tiles' feature registers 18 ps worse
+# than the top's sign-off did at the tiles' pins (-50.1 against -32.0 ps at FF on the
+# rebuilt top, runs/flat_timing.rst), since the tiles keep only a few ps of hold inside.
+# The repair therefore keeps 20 ps more hold at the tiles' clock pins than the SDC's
+# 8 ps; this session's constraint only, not the sign-off's.
+set_clock_uncertainty -hold 28 [get_pins u_tile_*/clk]
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Extracted parasitics, as the final stage takes them, one SPEF read into each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/9_eco_routed.spef
+}
+
+proc write_state {path heading} {
+  set out [open $path a]
+  puts $out $heading
+  foreach corner {slow fast} {
+    puts $out [format "  corner %s setup %.2f ps hold %.2f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  puts $out "  slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+  close $out
+}
+set summary $build/9_eco_summary.rpt
+file delete $summary
+write_state $summary "routed, extracted"
+
+# The cells in place before repair, with their masters and locations
+set before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  dict set before $inst [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# A fresh global route gives the router's guides for every net; the repairs then run
+# inside an incremental global route
+global_route -congestion_report_file $build/9_eco_congestion.rpt
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 8 -max_utilization 90
+repair_timing -hold -hold_margin 8 -max_utilization 90
+buffer_bare_ports
+
+# Cells that kept their master stay where they are; new and resized cells are legalised
+set kept 0
+dict for {inst state} $before {
+  if {[[$inst getMaster] getName] eq [lindex $state 0]} {
+    $inst setPlacementStatus LOCKED
+    incr kept
+  }
+}
+detailed_placement
+dict for {inst state} $before {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are taken out, so that the router
+# connects them again along the new guides
+set touched {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {![dict exists $before $inst]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    incr added
+  } elseif {[list [[$inst getMaster] getName] {*}[$inst getLocation]] eq [dict get $before $inst]} {
+    continue
+  } else {
+    incr resized
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
+  }
+}
+dict for {net flag} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $build/9_eco_congestion_repair.rpt
+set out [open $summary a]
+puts $out [format "repair: %d cells added, %d resized or moved, %d nets routed again, %d cells kept" \
+  $added $resized [dict size $touched] $kept]
+close $out
+
+# Detailed routing of the nets taken out, unless the repair changed nothing. On a routed
+# database the router can stop with DRT-1231 (a pin without access point) on a net that
+# the repair did not touch; that net's wires are then taken out too and the router runs
+# again, at most three times. The pins are read from this stage's log.
+if {$added + $resized == 0} {
+  set out [open $summary a]
+  puts $out "no cell added or changed: the routing is kept"
+  close $out
+} else {
+  set attempt 0
+  while 1 {
+    incr attempt
+    if {![catch {detailed_route -output_drc $build/9_eco_drc.rpt -verbose 1} message]} break
+    set log [open $build/9_eco.log]
+    set text [read $log]
+    close $log
+    set pins [lsort -unique [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
+    if {$attempt >= 3 || ![llength $pins]} { error "detailed routing failed: $message" }
+    foreach pin $pins {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { error "detailed routing: no instance $inst_name for $pin" }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set out [open $summary a]
+    puts $out "router attempt $attempt stopped on DRT-1231 at [llength $pins] pins: [lrange $pins 0 4]; their nets' wires taken out"
+    close $out
+  }
+  set out [open $summary a]
+  puts $out "router violations [detailed_route_num_drvs]"
+  close $out
+}
+
+# Timing after the repair: the final stage extracts the repaired database and reports it
+write_db $build/9_eco.odb
