@@ -86,7 +86,8 @@ proc pull_class_table {} {
   set stale_names [lmap inst [dict keys $stale] {$inst getName}]
 
   # Target: the west strip's rows (they stop 2 um short of the tiles), centred midway
-  # between the channels above rows 0 and 3, at half density
+  # between the channels above rows 0 and 3, at a quarter's density: at half density
+  # the read's wiring overflowed global routing there
   set core [$block getCoreArea]
   set west [expr {[$core xMin] + 540}]
   set east [expr {[[[$block findInst u_tile_r0_c0] getBBox] xMin] - 2000 - 540}]
@@ -102,7 +103,7 @@ proc pull_class_table {} {
     lappend xs $x
     lappend ys $y
   }
-  set height [expr {$area / 0.5 / ($east - $west)}]
+  set height [expr {$area / 0.25 / ($east - $west)}]
   set south [expr {$middle - $height / 2}]
   set x0 [tcl::mathfunc::min {*}$xs]
   set x1 [tcl::mathfunc::max {*}$xs]
@@ -181,6 +182,81 @@ proc pull_class_table {} {
     lassign [$register getLocation] x y
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[[$register findITerm QN] getNet] getName] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name class_index_drive
+  }
+}
+
+# Broadcast registers pulled into their rows' channels
+# The plan puts each row's broadcast registers at the west end of the channel above the
+# row, beside the tiles' pins. The placer drew them towards the input registers in the
+# west strip instead: row 0's into channel 1 and row 3's into channel 2 (run 2 and the
+# first placement with the table moved), so that their 69 nets crossed a tile to reach
+# the tiles' pins, and global routing overflowed over tile r3_c0 once the table had
+# moved. Each row's broadcast registers and clock gate, with the gates and buffers that
+# their outputs reach before a tile pin, are moved into their channel, keeping x.
+proc pull_broadcast_rows {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  for {set row 0} {$row < 4} {incr row} {
+    set low [[[$block findInst u_tile_r${row}_c0] getBBox] yMax]
+    if {$row < 3} {
+      set high [[[$block findInst u_tile_r[expr {$row + 1}]_c0] getBBox] yMin]
+    } else {
+      set high [$core yMax]
+    }
+    set held {}
+    set queue {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^g_row\\\[(\d)\\\]\.u_broadcast\.} [$inst getName] -> inst_row] || $inst_row != $row} continue
+      dict set held $inst 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend queue [$iterm getNet] }
+      }
+    }
+    set registers [dict size $held]
+    set seen {}
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL" || [dict exists $seen $net] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $held $inst]} continue
+        if {[regexp {^(SDFH|DFF|ICG)} [$master getName]]} continue
+        dict set held $inst 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+        }
+      }
+    }
+    # Rows stop 1.08 um short of the tiles. The row's registers and clock gate go to the
+    # channel's west end, over the west strip, in their placed order, so that the buses
+    # from the input registers and the class table come up the strip, where every layer is
+    # free, rather than across the tiles, where only M7 is (the first try kept x, and
+    # global routing overflowed over column 0).
+    set bottom [expr {$low + 1080}]
+    set west [expr {[$core xMin] + 540}]
+    set east [expr {[[[$block findInst u_tile_r0_c0] getBBox] xMin] - 2000 - 540}]
+    set own [lmap inst [dict keys $held] {expr {[regexp {\.u_broadcast\.} [$inst getName]] ? $inst : [continue]}}]
+    set xs [lmap inst $own {lindex [$inst getLocation] 0}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set moved 0
+    dict for {inst flag} $held {
+      lassign [$inst getLocation] x y
+      set top [expr {$high - 1080 - [[$inst getMaster] getHeight]}]
+      if {$inst in $own} {
+        set x [expr {int($west + ($x - $x0) * ($east - $west - [[$inst getMaster] getWidth]) / max(1, $x1 - $x0))}]
+      } elseif {$y >= $bottom && $y <= $top} {
+        continue
+      }
+      $inst setLocation $x [expr {min(max($y, $bottom), $top)}]
+      incr moved
+    }
+    if {$registers == 0} { error "broadcast: no register of row $row found" }
+    puts [format "broadcast row %d: %d of %d cells (%d of the row's own) moved into %.2f-%.2f um" \
+      $row $moved [dict size $held] $registers [expr {$low / 1000.0}] [expr {$high / 1000.0}]]
   }
 }
 
@@ -281,6 +357,7 @@ buffer_bare_ports 0
 unset_dont_touch [get_nets [$scan_enable_net getName]]
 unset_path_exceptions -from [get_ports scan_en]
 pull_class_table
+pull_broadcast_rows
 
 # Scan chains
 stitch_array_chains
