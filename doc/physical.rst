@@ -305,14 +305,24 @@ missed setup by 156 ps on the routed top (run 2). After global placement, the to
 script moves the table's registers and clock gates, every gate that their outputs reach before
 a register (the class read and the AXI read), and every gate between registers and the table's
 inputs (the decode of the index and of the write's word and strobes) into the west strip,
-midway between the channels above rows 0 and 3, at half density and in their placed order
-(about 2,700 cells in 21 by 37 um). The placer's timing repair had buffered the nets into the
+midway between the channels above rows 0 and 3, at a quarter's density and in their placed
+order (about 2,700 cells in 21 by 74 um; at half density the read's wiring overflowed global
+routing there). The placer's timing repair had buffered the nets into the
 table for its old place: those buffers are taken out. The few loads of the index bits outside
 the table (the ID buffer) are split off behind a buffer of their own, every net of the table
 with more than 16 loads gets a tree by location (left to repair_design, an index bit became a
 chain of 15 buffers), and each index register gets a BUFx8 beside it. At placement the class
-read then reaches the broadcast registers at -2.7 ps with ideal clocks, where it was -107 ps
+read then reaches the broadcast registers at -21.2 ps with ideal clocks, where it was -107 ps
 with the table moved alone.
+
+The plan also puts each row's broadcast registers at the west end of the channel above the
+row. The placer drew them towards the input registers instead (row 0's into channel 1, row 3's
+into channel 2), so that the buses ran across the tiles of column 0, where only M7 is free to
+the top, and global routing overflowed there once the table had moved. Each row's broadcast
+registers and clock gate now go to the west end of their channel, over the west strip, in their
+placed order, and the gates and buffers between them and the tiles' pins are pulled into the
+channel. With three congestion iterations, global routing of the placed top then leaves 4,570
+overflow against 11,713 for run 2's placement.
 
 Power density and IR split
 --------------------------
