@@ -241,8 +241,26 @@ while {$gated_latency - $ungated_latency > 10e-12 && $added < 40} {
   incr added
   set ungated_latency [mean_latency clk $ungated]
 }
-puts $out [format "after %d delay buffers at the register tree's root: gated %.1f ps, ungated %.1f ps" \
-  $added [expr {$gated_latency * 1e12}] [expr {$ungated_latency * 1e12}]]
+# With clock wires cut at 60 um the free registers came out the later ones (47 ps), and
+# then the gated side is delayed where it parts from the register tree.
+set gate_added 0
+while {$ungated_latency - $gated_latency > 10e-12 && $gate_added < 40} {
+  set input [$register_root findITerm A]
+  while 1 {
+    set net [$input getNet]
+    set driver [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]
+    set sinks [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? [continue] : $it}}]
+    if {[llength $sinks] > 1 || [llength $driver] != 1} break
+    set input [[[lindex $driver 0] getInst] findITerm A]
+  }
+  if {[llength $sinks] < 2} { error "no branch between the register tree and the gates' tree" }
+  delay_root [lmap it $sinks {expr {$it eq $input ? [continue] : $it}}] clk_gates_delay
+  incr gate_added
+  set gated_latency [mean_latency clk $gated]
+  set ungated_latency [mean_latency clk $ungated]
+}
+puts $out [format "after %d delay buffers at the register tree's root and %d at the gates' branch: gated %.1f ps, ungated %.1f ps" \
+  $added $gate_added [expr {$gated_latency * 1e12}] [expr {$ungated_latency * 1e12}]]
 
 set top_latency [mean_latency clk]
 set tile_latency [tile_latency]

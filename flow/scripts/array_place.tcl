@@ -185,14 +185,17 @@ proc pull_class_table {} {
   }
 }
 
-# Broadcast registers pulled into their rows' channels
+# Broadcast and configuration registers pulled into their rows' channels
 # The plan puts each row's broadcast registers at the west end of the channel above the
 # row, beside the tiles' pins. The placer drew them towards the input registers in the
 # west strip instead: row 0's into channel 1 and row 3's into channel 2 (run 2 and the
 # first placement with the table moved), so that their 69 nets crossed a tile to reach
 # the tiles' pins, and global routing overflowed over tile r3_c0 once the table had
-# moved. Each row's broadcast registers and clock gate, with the gates and buffers that
-# their outputs reach before a tile pin, are moved into their channel, keeping x.
+# moved. The row copies of the configuration bus (cfg_we, cfg_addr, cfg_data, cfg_strb)
+# sat at the east end of their channels, beside their tiles, where the AXI domain's reset
+# reached cfg_we 70 ps late after the tree. Each row's broadcast registers and clock gate
+# and its configuration registers go to the west end of its channel; the gates and buffers
+# that their outputs reach before a tile pin are pulled into the channel, keeping x.
 proc pull_broadcast_rows {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -206,7 +209,13 @@ proc pull_broadcast_rows {} {
     set held {}
     set queue {}
     foreach inst [$block getInsts] {
-      if {![regexp {^g_row\\\[(\d)\\\]\.u_broadcast\.} [$inst getName] -> inst_row] || $inst_row != $row} continue
+      set name [$inst getName]
+      if {[regexp {^g_row\\\[(\d)\\\]\.u_broadcast\.} $name -> inst_row] && $inst_row == $row} {
+      } elseif {[regexp {^u_cfg_bus\.cfg_(we|addr|data|strb)\\\[(\d+)\\\]} $name -> field bit] &&
+                $bit / [dict get {we 4 addr 6 data 32 strb 4} $field] == $row} {
+      } else {
+        continue
+      }
       dict set held $inst 1
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { lappend queue [$iterm getNet] }
@@ -238,7 +247,7 @@ proc pull_broadcast_rows {} {
     set bottom [expr {$low + 1080}]
     set west [expr {[$core xMin] + 540}]
     set east [expr {[[[$block findInst u_tile_r0_c0] getBBox] xMin] - 2000 - 540}]
-    set own [lmap inst [dict keys $held] {expr {[regexp {\.u_broadcast\.} [$inst getName]] ? $inst : [continue]}}]
+    set own [lmap inst [dict keys $held] {expr {[regexp {\.u_broadcast\.|^u_cfg_bus\.} [$inst getName]] ? $inst : [continue]}}]
     set xs [lmap inst $own {lindex [$inst getLocation] 0}]
     set x0 [tcl::mathfunc::min {*}$xs]
     set x1 [tcl::mathfunc::max {*}$xs]
@@ -254,9 +263,42 @@ proc pull_broadcast_rows {} {
       $inst setLocation $x [expr {min(max($y, $bottom), $top)}]
       incr moved
     }
+    # The gates and buffers that feed only these registers (the write enables' decode and
+    # reset, the placer's buffers) follow them, to the place of what they feed: left where
+    # they were, the AXI domain's reset ran east to them and back (-66 ps at placement).
+    set fanin 0
+    set queue $own
+    while {[llength $queue]} {
+      set queue [lassign $queue load]
+      foreach iterm [$load getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set drivers [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? [$it getInst] : [continue]}}]
+        if {[llength $drivers] != 1} continue
+        set driver [lindex $drivers 0]
+        set master [$driver getMaster]
+        if {[$master isBlock] || [dict exists $held $driver]} continue
+        if {[regexp {^(SDFH|DFF|ICG)} [$master getName]]} continue
+        set exclusive 1
+        foreach output [$driver getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach sink [[$output getNet] getITerms] {
+            if {[$sink isInputSignal] && ![dict exists $held [$sink getInst]]} { set exclusive 0 }
+          }
+          if {[llength [[$output getNet] getBTerms]]} { set exclusive 0 }
+        }
+        if {!$exclusive} continue
+        dict set held $driver 1
+        $driver setLocation {*}[$load getLocation]
+        incr fanin
+        lappend queue $driver
+      }
+    }
     if {$registers == 0} { error "broadcast: no register of row $row found" }
-    puts [format "broadcast row %d: %d of %d cells (%d of the row's own) moved into %.2f-%.2f um" \
-      $row $moved [dict size $held] $registers [expr {$low / 1000.0}] [expr {$high / 1000.0}]]
+    puts [format "row %d: %d of %d cells (%d broadcast and configuration cells, %d feeding only them) moved into %.2f-%.2f um" \
+      $row [expr {$moved + $fanin}] [dict size $held] $registers $fanin [expr {$low / 1000.0}] [expr {$high / 1000.0}]]
   }
 }
 
