@@ -315,14 +315,17 @@ chain of 15 buffers), and each index register gets a BUFx8 beside it. At placeme
 read then reaches the broadcast registers at -21.2 ps with ideal clocks, where it was -107 ps
 with the table moved alone.
 
-The plan also puts each row's broadcast registers at the west end of the channel above the
-row. The placer drew them towards the input registers instead (row 0's into channel 1, row 3's
+The plan also puts each row's broadcast registers, and with them the row copies of the
+configuration bus, at the west end of the channel above the row. The placer drew them towards the input registers instead (row 0's into channel 1, row 3's
 into channel 2), so that the buses ran across the tiles of column 0, where only M7 is free to
 the top, and global routing overflowed there once the table had moved. Each row's broadcast
-registers and clock gate now go to the west end of their channel, over the west strip, in their
-placed order, and the gates and buffers between them and the tiles' pins are pulled into the
-channel. With three congestion iterations, global routing of the placed top then leaves 4,570
-overflow against 11,713 for run 2's placement.
+registers and clock gate, and its configuration registers (``cfg_we``, ``cfg_addr``,
+``cfg_data``, ``cfg_strb``), now go to the west end of their channel, over the west strip, in
+their placed order; the gates and buffers between them and the tiles' pins are pulled into the
+channel, and those that feed only them follow them. Left at the east end of their channels, the
+write enables of rows 2 and 3 took the AXI domain's reset 66 ps late at placement. With three congestion iterations, global routing of the placed top then leaves 4,570
+overflow against 11,713 for run 2's placement (3,567 with the configuration registers
+moved too).
 
 Power density and IR split
 --------------------------
@@ -436,7 +439,9 @@ it is run twice in one session, which is why there are two.
 The trees are then balanced with BUFx4 delay buffers at their roots, judged on the mean clock
 arrival of each group:
 
-- the free registers against the gated ones, at the register trunk's root,
+- the free registers against the gated ones, at the register trunk's root when the gated
+  ones are later, and where the gates' tree parts from the register trunk when the free
+  ones are later (as they are with the clock wires cut at 60 um),
 - the tiles' flops (each tile pin's arrival plus the middle of the view's min and max
   ``clock_tree_path``, 192 ps at SS) against the top's registers, on whichever branch is early,
 - ``axi_clk`` against ``clk`` at the hand-off registers, at FF. The hand-off paths have about
