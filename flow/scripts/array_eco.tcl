@@ -62,8 +62,10 @@ foreach inst [$block getInsts] {
 }
 
 # A fresh global route gives the router's guides for every net; the repairs then run
-# inside an incremental global route
-global_route -congestion_report_file $build/9_eco_congestion.rpt
+# inside an incremental global route. Only the nets that the repair touches follow the
+# new guides, so the fresh route stops after 10 congestion iterations and may leave some
+# overflow (the global route stage needed 45 iterations for none, 11 minutes).
+global_route -congestion_report_file $build/9_eco_congestion.rpt -congestion_iterations 10 -allow_congestion
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 8 -max_utilization 90
@@ -108,7 +110,7 @@ dict for {net flag} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $build/9_eco_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/9_eco_congestion_repair.rpt -allow_congestion
 set out [open $summary a]
 puts $out [format "repair: %d cells added, %d resized or moved, %d nets routed again, %d cells kept" \
   $added $resized [dict size $touched] $kept]
