@@ -107,3 +107,44 @@ global routes predicted. Sign-off of this build is run 1 in array_signoff_whole.
 
 The first routed top: sixteen tiles with the M7 straps over them, the west and south strips
 and the channels.
+
+Second pass
+-----------
+
+Run 2 of the top's sign-off (array_signoff_whole.rst) left setup on the class table's read,
+``scan_out`` in the functional mode, hold into the tiles' inputs, slews, clock slew, port skew,
+the static drop on VDD, and the equivalence and RTL checks on the rewired tile scan inputs. The
+second pass rebuilt the top from its power grid with the changes below (commits 7c57721 to
+559f55a); the physical design document gives each in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What the run showed
+     - Fix
+   * - run 2's grid, tiles' halo 1.08 um above and below
+     - each channel's lowest rail (VDD) had one via stack, at its west end; 72 mV (11.48%)
+       of drop along those rails in run 2
+     - halo 0.9 um: 55 via stacks on each such rail
+   * - class table registers and read moved into the west strip alone
+     - -107 ps at placement: the placer's buffers on the index nets still served the table's
+       old place, 140 um south
+     - those buffers taken out, the index and write decode moved with the table
+   * - the same, with the index nets left to repair_design
+     - -133 ps at placement: each index bit became a chain of 15 buffers
+     - trees by location on every table net of more than 16 loads, a BUFx8 at each index
+       register
+   * - table at half density, broadcast registers where the placer put them
+     - global route still overflowing after 50 congestion iterations: the table's corner of the
+       west strip, and the buses from the input registers across column 0's tiles to the
+       broadcast registers, which sat in the channels of rows 1 (for row 0) and 2 (for row 3)
+     - table at a quarter's density; each row's broadcast registers at the west end of its
+       channel
+   * - configuration row registers at the east end of their channels
+     - the AXI domain's reset reached the write enables of rows 2 and 3 66 ps late at placement
+     - the row copies of the configuration bus at the west end too, with the gates that feed
+       only them
+   * - second global route after repair, as before
+     - GRT-0116: 506 overflow on M6 in three GCells of the table's corner (555 repair cells)
+     - that pass leaves small overflow to the detailed router

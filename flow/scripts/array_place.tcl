@@ -20,7 +20,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # to the broadcast registers of rows 2 and 3 and missed setup by 156 ps on the routed
 # top. The plan keeps the table in the west strip; it goes there at the height midway
 # between the broadcast registers of rows 0 and 3, with the table's registers, clock gates
-# and every gate that their outputs reach before a register, in their placed order.
+# and every gate that their outputs reach before a register, in their placed order and
+# spread evenly.
 proc pull_class_table {} {
   set block [ord::get_db_block]
   set held {}
@@ -105,15 +106,24 @@ proc pull_class_table {} {
   }
   set height [expr {$area / 0.25 / ($east - $west)}]
   set south [expr {$middle - $height / 2}]
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set y1 [tcl::mathfunc::max {*}$ys]
-  dict for {inst flag} $held {
-    lassign [$inst getLocation] x y
-    set new_x [expr {int($west + ($x - $x0) * ($east - $west - [[$inst getMaster] getWidth]) / max(1, $x1 - $x0))}]
-    set new_y [expr {int($south + ($y - $y0) * $height / max(1, $y1 - $y0))}]
+  # Each cell goes to the place of its rank in x and in y, so that the cells spread evenly
+  # over the target. Scaled linearly instead, the 512 registers, which the placer had
+  # packed into a small part of the cone's extent, came out in 20 of the target's 74 um,
+  # and global routing detoured the table's nets out of that corner (a read net of 87 fF).
+  set count [dict size $held]
+  set rank_x {}
+  set index 0
+  foreach item [lsort -integer -index 1 [lmap inst [dict keys $held] {list $inst [lindex [$inst getLocation] 0]}]] {
+    dict set rank_x [lindex $item 0] $index
+    incr index
+  }
+  set index 0
+  foreach item [lsort -integer -index 1 [lmap inst [dict keys $held] {list $inst [lindex [$inst getLocation] 1]}]] {
+    set inst [lindex $item 0]
+    set new_x [expr {int($west + [dict get $rank_x $inst] * ($east - $west - [[$inst getMaster] getWidth]) / max(1, $count - 1))}]
+    set new_y [expr {int($south + $index * $height / max(1, $count - 1))}]
     $inst setLocation $new_x $new_y
+    incr index
   }
   puts [format "class table: %d cells (%d registers) moved into %.2f-%.2f by %.2f-%.2f um" \
     [dict size $held] $registers [expr {$west / 1000.0}] [expr {$east / 1000.0}] \
