@@ -395,14 +395,9 @@ proc pull_score_out {} {
 # Chain 4c + i enters at scan_in, passes tile chain i of column c from row 0 to row 3 as
 # the RTL wires it (so that the tiles' scan pins match the RTL and the synthesized
 # netlist), then a share of the top's clk flops, and leaves at scan_out. The share runs
-# towards its port, so that the chain's last flop, the only one that the functional mode
-# times to the port, is the share's flop nearest the port. Chain 16 takes the axi_clk
-# flops, as in stitch.tcl.
-proc distance_to_port {inst bterm} {
-  lassign [$inst getLocation] x y
-  lassign [$bterm getFirstPinLocation] found px py
-  return [expr {abs($x - $px) + abs($y - $py)}]
-}
+# from north to south and ends near the port, since the chain's last flop is the only one
+# that the functional mode times to the port. Chain 16 takes the axi_clk flops, as in
+# stitch.tcl.
 
 # Cuts a scan_out port from the tile pin that the RTL joins it to. Buffers that the
 # placer's timing repair put between the two are taken out with the port's side.
@@ -436,34 +431,23 @@ proc stitch_array_chains {} {
   global scan_chains
   set block [ord::get_db_block]
   set scan_chains {}
-  # Shares: each of the top's clk flops belongs to the tile column nearest it (the west
-  # strip to column 0); a column's flops, north to south, are dealt out in turn to its four
-  # chains. Each share so runs from the north, where the column's tiles end, to the south,
-  # where the chain's port is. Cut from one serpentine instead, a share could lie wholly in
-  # the north, and chain 0 left its last flop 350 um from its port (-152 ps in the
-  # functional mode on global-route parasitics).
-  set centres {}
-  for {set column 0} {$column < 4} {incr column} {
-    set box [[$block findInst u_tile_r0_c$column] getBBox]
-    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
-  set by_column {0 {} 1 {} 2 {} 3 {}}
-  foreach flop [scan_flops_of clk] {
-    lassign [$flop getLocation] x y
-    set best 0
-    for {set column 1} {$column < 4} {incr column} {
-      if {abs($x - [lindex $centres $column]) < abs($x - [lindex $centres $best])} { set best $column }
-    }
-    dict lappend by_column $best [list $flop $x $y]
-  }
+  # Shares: the top's clk flops, north to south, are dealt in turn to the 16 chains, so
+  # that each share runs from the north, where its column's tiles end, to the south, where
+  # its port is; the 16 southernmost flops, west to east, end the chains in the order of
+  # their ports. Cut from one serpentine instead, a share could lie wholly in the north,
+  # and chain 0 left its last flop 350 um from its port (-152 ps in the functional mode on
+  # global-route parasitics). Almost all the top's flops sit in the west strip and the
+  # channels' west ends, so a split by tile column would leave columns without flops.
+  set sorted [lsort -integer -decreasing -index 2 [lsort -integer -index 1 \
+    [lmap flop [scan_flops_of clk] {list $flop {*}[$flop getLocation]}]]]
+  set last [lsort -integer -index 1 [lrange $sorted end-15 end]]
+  set sorted [lrange $sorted 0 end-16]
   set shares {}
-  for {set column 0} {$column < 4} {incr column} {
-    set sorted [lsort -integer -decreasing -index 2 [lsort -integer -index 1 [dict get $by_column $column]]]
-    for {set index 0} {$index < 4} {incr index} {
-      set share {}
-      for {set k $index} {$k < [llength $sorted]} {incr k 4} { lappend share [lindex $sorted $k 0] }
-      lappend shares $share
-    }
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set share {}
+    for {set k $chain} {$k < [llength $sorted]} {incr k 16} { lappend share [lindex $sorted $k 0] }
+    lappend share [lindex $last $chain 0]
+    lappend shares $share
   }
   for {set column 0} {$column < 4} {incr column} {
     for {set index 0} {$index < 4} {incr index} {
@@ -478,9 +462,6 @@ proc stitch_array_chains {} {
       set port [$block findBTerm "scan_out\[$chain\]"]
       cut_port_from_tile $port [[lindex $elements end 0] findITerm "scan_out\[$index\]"] "scan_link_$chain"
       set share [lindex $shares $chain]
-      if {[distance_to_port [lindex $share 0] $port] < [distance_to_port [lindex $share end] $port]} {
-        set share [lreverse $share]
-      }
       lappend elements {*}[flop_elements $share]
       stitch_chain "scan_in\[$chain\]" $elements "scan_out\[$chain\]"
       dict set scan_chains $chain $elements
