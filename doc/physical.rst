@@ -305,9 +305,11 @@ missed setup by 156 ps on the routed top (run 2). After global placement, the to
 script moves the table's registers and clock gates, every gate that their outputs reach before
 a register (the class read and the AXI read), and every gate between registers and the table's
 inputs (the decode of the index and of the write's word and strobes) into the west strip,
-midway between the channels above rows 0 and 3, at a quarter's density and in their placed
-order (about 2,700 cells in 21 by 74 um; at half density the read's wiring overflowed global
-routing there). The placer's timing repair had buffered the nets into the
+midway between the channels above rows 0 and 3, at a quarter's density, in their placed order
+and spread evenly: each cell takes the place of its rank in x and in y (about 2,700 cells in
+21 by 74 um). At half density the read's wiring overflowed global routing; scaled linearly from
+the placed extent, the registers came out in 20 of the 74 um and global routing detoured the
+read's nets (a net of 87 fF, -3,253 ps before repair). The placer's timing repair had buffered the nets into the
 table for its old place: those buffers are taken out. The few loads of the index bits outside
 the table (the ID buffer) are split off behind a buffer of their own, every net of the table
 with more than 16 loads gets a tree by location (left to repair_design, an index bit became a
@@ -326,6 +328,13 @@ channel, and those that feed only them follow them. Left at the east end of thei
 write enables of rows 2 and 3 took the AXI domain's reset 66 ps late at placement. With three congestion iterations, global routing of the placed top then leaves 4,570
 overflow against 11,713 for run 2's placement (3,567 with the configuration registers
 moved too).
+
+The array sum and the score output registers belong in the west strip too, beside the score
+pins. The placer put them in the channels of rows 0 and 1 at column 1, with the adder spread
+over both channels and its nets across tile r1_c1; on global-route parasitics the path to the
+output registers missed by 106 ps. The output block's registers and the gates that feed only
+them (about 930 cells) are moved into the west strip between the channels of rows 0 and 1,
+spread evenly in the same way.
 
 Power density and IR split
 --------------------------
@@ -352,10 +361,13 @@ of 585 or 586 flops. At the top, chain 4c + i first passes chain i of the four t
 from south to north, as the RTL wires it, then a sixteenth of the top's own ``clk`` flops, and
 chain 16 holds the ``axi_clk`` flops. The tiles come first so that their scan pins stay as the
 RTL and the synthesized netlist have them (with the top's flops first, stitching rewired the 16
-tile ``scan_in`` pins, and the equivalence and RTL checks of run 2 failed on them). Each share
-of the top's flops runs towards its ``scan_out`` port, so that the chain's last flop, the one
-that the functional mode times to the port, is the share's flop nearest the port; before, the
-chains returned from row 3 to the south edge (-113.5 ps in run 2). The top's own placement
+tile ``scan_in`` pins, and the equivalence and RTL checks of run 2 failed on them). The top's
+``clk`` flops, sorted north to south, are dealt in turn to the 16 chains, and the 16
+southernmost, west to east, end the chains in the order of their ports. Each share so runs from
+the north, where its column's tiles end, to the south edge, where its port is, and the chain's
+last flop, the one that the functional mode times to the port, is near the port. In run 2 the
+chains returned from row 3 to the south edge (-113.5 ps); shares cut from one serpentine, tried
+first in this pass, could lie wholly in the north (-152 ps on global-route parasitics). The top's own placement
 script (``array_place.tcl``) stitches in this order, and cuts each ``scan_out`` port from the
 row 3 tile that the RTL joins it to, with the buffers that the placer's timing repair had put
 between them. SDFH has only QN, so every stage inverts. The order of each chain is written
