@@ -148,3 +148,18 @@ second pass rebuilt the top from its power grid with the changes below (commits 
    * - second global route after repair, as before
      - GRT-0116: 506 overflow on M6 in three GCells of the table's corner (555 repair cells)
      - that pass leaves small overflow to the detailed router
+   * - table cells scaled linearly from their placed extent
+     - the 512 registers in 20 of the target's 74 um; global routing detoured the read's nets
+       (87 fF, -3,253 ps on the AXI read before repair)
+     - each cell placed by its rank in x and in y
+   * - shares cut from one serpentine of the top's flops; the output block where the placer
+       put it
+     - on global-route parasitics, chain 0's ``scan_out`` in func -152 ps (its share wholly in
+       the north, 350 um from its port) and the array sum to the score registers -106 ps (the
+       adder across tile r1_c1)
+     - the top's flops dealt north to south over the 16 chains, the southernmost ending them;
+       the output block moved into the west strip
+   * - shares split by tile column
+     - placement stopped on an empty share: the top's flops now sit in the west strip and at
+       the channels' west ends
+     - dealt over all 16 chains instead
