@@ -1,5 +1,5 @@
-# Repair of the routed top on its extracted parasitics: slew and capacitance, then hold at
-# both corners, with only the new and resized cells legalised and only their nets routed
+# Repair of the routed top on its extracted parasitics: slew and capacitance, setup, then
+# hold at both corners, with only the new and resized cells legalised and only their nets routed
 # again. Repair up to global routing runs on placement parasitics, which put too little
 # load on the long broadcast and configuration nets into the tiles: their slew, and with
 # it the hold time that the tiles' views ask at those pins, came out higher on the routed
@@ -68,6 +68,10 @@ foreach inst [$block getInsts] {
 global_route -congestion_report_file $build/9_eco_congestion.rpt -congestion_iterations 10 -allow_congestion
 global_route -start_incremental
 repair_design
+# Setup first: up to global routing the repair ran on placement parasitics, which left
+# weak drivers on long nets (run 2: a BUFx2 at fanout 12 took 166 ps on the way from the
+# array sum to the score registers, -117.7 ps at sign-off).
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -max_utilization 90
 repair_timing -hold -hold_margin 8 -max_utilization 90
 buffer_bare_ports

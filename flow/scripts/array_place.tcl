@@ -312,85 +312,6 @@ proc pull_broadcast_rows {} {
   }
 }
 
-# Array sum and score output pulled into the west strip
-# The plan keeps the array sum of the four rows and the output registers in the west
-# strip, beside the score pins. The placer put them in the channels above rows 0 and 1
-# near column 1, with the adder spread over both channels, so that its nets crossed tile
-# r1_c1, where only M7 is free, and its paths to the output registers stood at -106 ps
-# on global-route parasitics (second pass, first routed try). The output block's
-# registers and the gates that feed only them go into the west strip, centred between
-# the channels above rows 0 and 1, at a quarter's density, in their placed order and
-# spread evenly.
-proc pull_score_out {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[string match u_score_out.* [$inst getName]]} { dict set held $inst 1 }
-  }
-  set registers [dict size $held]
-  if {$registers == 0} { error "score output: no register found" }
-  set queue [dict keys $held]
-  while {[llength $queue]} {
-    set queue [lassign $queue load]
-    foreach iterm [$load getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      set drivers [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? [$it getInst] : [continue]}}]
-      if {[llength $drivers] != 1} continue
-      set driver [lindex $drivers 0]
-      set master [$driver getMaster]
-      if {[$master isBlock] || [dict exists $held $driver]} continue
-      if {[regexp {^(SDFH|DFF|ICG)} [$master getName]]} continue
-      set exclusive 1
-      foreach output [$driver getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach sink [[$output getNet] getITerms] {
-          if {[$sink isInputSignal] && ![dict exists $held [$sink getInst]]} { set exclusive 0 }
-        }
-        if {[llength [[$output getNet] getBTerms]]} { set exclusive 0 }
-      }
-      if {!$exclusive} continue
-      dict set held $driver 1
-      lappend queue $driver
-    }
-  }
-  set west [expr {[$core xMin] + 540}]
-  set east [expr {[[[$block findInst u_tile_r0_c0] getBBox] xMin] - 2000 - 540}]
-  set middle [expr {([[[$block findInst u_tile_r0_c0] getBBox] yMax] + [[[$block findInst u_tile_r1_c0] getBBox] yMax]) / 2}]
-  set area 0.0
-  set xs {}
-  set ys {}
-  dict for {inst flag} $held {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set height [expr {$area / 0.25 / ($east - $west)}]
-  set south [expr {$middle - $height / 2}]
-  # Spread evenly by rank in x and in y, as the class table is
-  set count [dict size $held]
-  set rank_x {}
-  set index 0
-  foreach item [lsort -integer -index 1 [lmap inst [dict keys $held] {list $inst [lindex [$inst getLocation] 0]}]] {
-    dict set rank_x [lindex $item 0] $index
-    incr index
-  }
-  set index 0
-  foreach item [lsort -integer -index 1 [lmap inst [dict keys $held] {list $inst [lindex [$inst getLocation] 1]}]] {
-    set inst [lindex $item 0]
-    $inst setLocation [expr {int($west + [dict get $rank_x $inst] * ($east - $west - [[$inst getMaster] getWidth]) / max(1, $count - 1))}] \
-      [expr {int($south + $index * $height / max(1, $count - 1))}]
-    incr index
-  }
-  puts [format "score output: %d cells (%d of the block) moved into %.2f-%.2f by %.2f-%.2f um" \
-    [dict size $held] $registers [expr {$west / 1000.0}] [expr {$east / 1000.0}] \
-    [expr {$south / 1000.0}] [expr {($south + $height) / 1000.0}]]
-}
-
 # Scan chains in the RTL's order
 # Chain 4c + i enters at scan_in, passes tile chain i of column c from row 0 to row 3 as
 # the RTL wires it (so that the tiles' scan pins match the RTL and the synthesized
@@ -498,7 +419,6 @@ unset_dont_touch [get_nets [$scan_enable_net getName]]
 unset_path_exceptions -from [get_ports scan_en]
 pull_class_table
 pull_broadcast_rows
-pull_score_out
 
 # Scan chains
 stitch_array_chains
