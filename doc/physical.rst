@@ -329,12 +329,13 @@ write enables of rows 2 and 3 took the AXI domain's reset 66 ps late at placemen
 overflow against 11,713 for run 2's placement (3,567 with the configuration registers
 moved too).
 
-The array sum and the score output registers belong in the west strip too, beside the score
-pins. The placer put them in the channels of rows 0 and 1 at column 1, with the adder spread
-over both channels and its nets across tile r1_c1; on global-route parasitics the path to the
-output registers missed by 106 ps. The output block's registers and the gates that feed only
-them (about 930 cells) are moved into the west strip between the channels of rows 0 and 1,
-spread evenly in the same way.
+The plan keeps the array sum and the score output registers in the west strip too. Moved there
+(about 930 cells, spread evenly), the array sum took the row sums 293 ps late on global-route
+parasitics: its clock gate's branch came out 126 ps before the row sums' gated branches, and
+the adder's inputs came from all four channels. The output block is therefore left where the
+placer puts it, in the channels of rows 0 and 1 near column 1, where its path from the array
+sum to the score registers runs through drivers that repair sized on placement parasitics
+(-117.7 ps at sign-off in run 2); the ECO stage repairs setup on extracted parasitics.
 
 Power density and IR split
 --------------------------

@@ -163,3 +163,8 @@ second pass rebuilt the top from its power grid with the changes below (commits 
      - placement stopped on an empty share: the top's flops now sit in the west strip and at
        the channels' west ends
      - dealt over all 16 chains instead
+   * - the output block (array sum, score registers) moved into the west strip
+     - the row sums to the array sum -293 ps on global-route parasitics, -181 ps after the
+       tree: the array sum's gated branch 126 ps before the row sums' branches, and the
+       adder's inputs from all four channels
+     - left where the placer puts it; the ECO stage repairs setup on extracted parasitics
