@@ -504,8 +504,12 @@ The top then has an ECO stage on the routed database (``array_eco.tcl``, ``9_eco
 session of its own extracts the routed top (extraction drops the router's patches from the
 database in memory, so the repair session never extracts). The repair session reads the SPEF
 into both corners, routes globally afresh for the router's guides, and repairs slew and
-capacitance, then hold at FF and SS with 8 ps of margin and 20 ps more at the tiles' clock pins,
-inside an incremental global route. Cells that kept their master are locked while the new and
+capacitance, setup, then hold at FF and SS with 8 ps of margin and 20 ps more at the tiles'
+clock pins, inside an incremental global route. Before any repair it balances the registers on
+port paths on the extracted tree: the input registers near the ``clk`` port came out 45 to 74 ps
+before the mean arrival on global-route parasitics, and each leaf clock net whose port
+registers are more than 20 ps early on average gets BUFx4 delay buffers (about 24 ps each at
+SS) in front of all its loads. Cells that kept their master are locked while the new and
 resized ones are legalised, the wires of every net whose pins changed or moved are taken out,
 and the detailed router connects them again. If the router stops with DRT-1231 (a pin without
 access point) on a net that the repair did not touch, that net's wires are taken out too and

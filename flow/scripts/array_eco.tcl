@@ -54,6 +54,69 @@ set summary $build/9_eco_summary.rpt
 file delete $summary
 write_state $summary "routed, extracted"
 
+# Port registers on ungated branches near the clk port came out early on the routed tree
+# (the input registers 45 to 74 ps before the mean arrival on global-route parasitics),
+# and sign-off wants registers on port paths within 5% of the period (47 ps) of the mean.
+# Each leaf clock net whose port registers are more than 20 ps early on average gets BUFx4
+# delay buffers (about 24 ps each at SS) in front of all its loads, enough to bring them
+# within 20 ps. Timed here on the extracted tree; this runs before any repair, so that
+# setup and hold are repaired with the new clock arrivals.
+proc port_register_pins {} {
+  set found {}
+  set inputs [get_ports {feat_valid feat_id[*] feat_data[*] rst_n}]
+  set outputs [get_ports {score_valid score_id[*] score_value[*]}]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 5000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} { dict set found [get_full_name [$pin instance]] 1 }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port]} { dict set found [get_full_name [$pin instance]] 1 }
+  }
+  return $found
+}
+set arrivals {}
+set total 0.0
+set count 0
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  set arrival [dict get $corners slow]
+  dict set arrivals [get_full_name [$pin instance]] $arrival
+  set total [expr {$total + $arrival}]
+  incr count
+}
+set mean [expr {$total / $count}]
+set leaves {}
+dict for {name flag} [port_register_pins] {
+  if {![dict exists $arrivals $name]} continue
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  dict lappend leaves [[$inst findITerm CLK] getNet] [dict get $arrivals $name]
+}
+set delayed 0
+set out [open $summary a]
+dict for {net values} $leaves {
+  set early [expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {$early <= 20e-12} continue
+  set buffers [expr {int(ceil(($early - 20e-12) / 24e-12))}]
+  set driver [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? [$it getInst] : [continue]}}]
+  if {[llength $driver] != 1 || [string match ICG* [[[lindex $driver 0] getMaster] getName]]} continue
+  set loads [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? [continue] : $it}}]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  for {set k 0} {$k < $buffers} {incr k} {
+    set leaf_name [[[lindex $loads 0] getNet] getName]
+    set pins [lmap it $loads {get_pins "[[$it getInst] getName]/[[$it getMTerm] getName]"}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $leaf_name -load_pins $pins \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name port_clk_delay -net_name port_clk_delay
+  }
+  incr delayed $buffers
+  puts $out [format "port registers on %s: %d, %.1f ps before the mean %.1f ps; %d delay buffers" \
+    [$net getName] [llength $values] [expr {$early * 1e12}] [expr {$mean * 1e12}] $buffers]
+}
+puts $out "port register balance: $delayed delay buffers"
+close $out
+
 # The cells in place before repair, with their masters and locations
 set before {}
 foreach inst [$block getInsts] {
