@@ -54,6 +54,13 @@ set summary $build/9_eco_summary.rpt
 file delete $summary
 write_state $summary "routed, extracted"
 
+# The cells in place before repair, with their masters and locations
+set before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  dict set before $inst [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 # Port registers on ungated branches near the clk port came out early on the routed tree
 # (the input registers 45 to 74 ps before the mean arrival on global-route parasitics),
 # and sign-off wants registers on port paths within 5% of the period (47 ps) of the mean.
@@ -116,13 +123,6 @@ dict for {net values} $leaves {
 }
 puts $out "port register balance: $delayed delay buffers"
 close $out
-
-# The cells in place before repair, with their masters and locations
-set before {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-  dict set before $inst [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
 
 # A fresh global route gives the router's guides for every net; the repairs then run
 # inside an incremental global route. Only the nets that the repair touches follow the
