@@ -168,3 +168,54 @@ second pass rebuilt the top from its power grid with the changes below (commits 
        tree: the array sum's gated branch 126 ps before the row sums' branches, and the
        adder's inputs from all four channels
      - left where the placer puts it; the ECO stage repairs setup on extracted parasitics
+
+Second pass, results
+~~~~~~~~~~~~~~~~~~~~
+
+From the flow's own sessions of the build of commit bcdd1fe (placement to routing of commit
+b1b2522, whose placement, tree and routing scripts are the same), SS for setup, hold the worse
+of SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS
+     - TNS
+     - Hold SS, FF
+     - Overflow
+     - Router violations
+   * - placement, ideal clocks
+     - -29.92 ps
+     - -108.31 ps
+     - -23.07 ps
+     -
+     -
+   * - clock trees, repaired
+     - -22.51 ps
+     - -81.90 ps
+     - 5.55, 5.01 ps
+     -
+     -
+   * - global route, repaired on placement parasitics, timed on the global routes
+     - -101.55 ps
+     - -2,015 ps
+     - -6.33, -40.60 ps
+     - 0, 0
+     -
+   * - routed, extracted (ECO stage's start)
+     - -138.52 ps
+     -
+     - -41.58, -33.62 ps
+     -
+     - 0
+
+The tree's balancing (6_cts_skew.rpt): gated registers 435.5 ps and free ones 452.3 ps before
+balancing, one delay buffer at the gates' branch; top registers 560.1 ps against the tiles'
+flops 557.3 ps after 4 delay buffers at the clk root; ``axi_clk`` 337.5 ps against ``clk``
+341.7 ps at the hand-off at FF after 19. Global routing converged in both passes (14
+congestion iterations in all, against 45 and a stop for the first placement of this pass),
+and detailed routing took 46 minutes on 8 threads to 0 violations. On the routed top 132 pins
+are over the slew limit, and the ECO's setup repair starts from the path into
+``u_score_out.score_value[10]`` (-119.6 ps after its slew repair; run 2's array sum to score
+registers path), 75 endpoints in all.

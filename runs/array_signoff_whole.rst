@@ -108,3 +108,37 @@ Since then the two constant response bits stand under ``[[allow]]`` with their r
 (equiv and rtl) and the IR drop are pending with their figures. The scan shift simulation and
 flat timing were run again on this build: both levels pass the scan shift simulation (runs/scan_shift.rst), and flat timing gives the same picture as on the first build (func setup
 -155.7 ps at SS, hold -50.1 ps at FF into the tiles).
+
+Run 3
+-----
+
+``signoff run signoff/signal_array.toml -j 8 --record`` on the second pass of the top
+(runs/array_route.rst, section Second pass; the build of commit bcdd1fe, with the ECO stage).
+The lines below are those printed first; the run was still in DRC when this record was written.
+
+.. code-block:: text
+
+   FAIL  rtl          fail pending/*: nothing fails under the pending row signal_array:rtl
+   FAIL  equiv        fail pending/macros: nothing fails under the pending row signal_array:equiv:macros
+   OPEN  electrical   slew/func/SS: 35 pins over; worst wire9564/A 0.449 ns (at most 0.32),
+                      scan_en_tree_buffer_l05320/A 0.4452 ns; 6 pins over at TT and at FF
+   OPEN  slack        setup/func/SS: -0.10382 ns, u_score_out.array_sum[7]$_DFF_P_/QN to
+                      u_score_out.score_value[3]$_SDFF_PP0_/D; 43 of 5685 endpoints miss
+                      hold/func/FF: -0.012931 ns, g_row[0].u_broadcast.vec_feat[2]$_DFF_P_/QN to
+                      u_cfg_bus.cfg_strb[2]$_DFF_P_/SI; 3 of 5685 endpoints miss
+                      hold/func/TT: -3.1e-05 ns on the same pin; shift the same
+   FAIL  clocks       fail pending/*: nothing fails under the pending row signal_array:clocks
+   FAIL  ir           fail pending/*: nothing fails under the pending row signal_array:ir
+                      (VDD 0.76%, VSS 0.94% of 0.63 V, against the top's 2.5% share)
+   PASS  lock, size, structure, design, crossings, placement, grid, bench, parasitics, corners,
+         coverage, macros, exceptions, constrained, sdc, gatesim, power, routing, lvs
+
+The equivalence and RTL checks now pass: the tiles' scan pins are as the RTL wires them. The
+clocks check passes whole (port skew at every corner and clock slew at TT), and so does the
+static drop on both rails. Those four checks fail only because their pending rows, written
+for run 2, no longer match a miss; the rows are removed. Open with figures: setup from the
+array sum to the score registers (-103.8 ps, run 2's -117.7 ps path), hold at FF on three
+scan-in pins of the configuration registers (-12.9 ps), and 35 slew misses at SS. Run 2's
+setup miss on the class table's read (-155.7 ps) and on ``scan_out`` in func (-113.5 ps), its
+201 hold misses into the tiles' inputs, the clock slew at TT and the port skew at ``clk`` are
+gone.

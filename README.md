@@ -14,26 +14,30 @@ tile: one vector every 3 cycles and a latency of 15 cycles.
 SIGNOFF PASS on the routed tile (runs/tile_signoff_whole.rst). The top is routed to GDS from
 committed files and its whole sign-off has been run; its misses stand in `signoff/pending` with
 their figures (runs/array_route.rst, runs/array_signoff_whole.rst). The RTL is frozen at commit
-88f0539, with the outline derived from it (runs/rtl_freeze.rst).
+88f0539, with the outline derived from it (runs/rtl_freeze.rst). A second pass of the top
+(commits 7c57721 to bcdd1fe) moved the class table, the broadcast and configuration registers
+into the west strip, stitched the chains through the tiles first, fixed the channels' rail vias,
+and added an ECO stage on the routed database; its sign-off (run 3) is recorded in
+runs/array_signoff_whole.rst.
 
 ## Targets and results
 
 The tile's figures are from the build of commit fab6980 and its whole sign-off (commit 1c104d2),
-the top's from the build and runs recorded in runs/array_route.rst, and the verification figures
-from the sign-off runs named in the last column.
+the top's from the second pass (build of commit bcdd1fe, runs/array_route.rst) and its sign-off
+run 3, and the verification figures from the sign-off runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, tile | 943 ps | setup +5.2 ps, hold +0.4 ps over every mode and corner (sign-off) | runs/tile_signoff_whole.rst |
-| Core clock at SS, 5% OCV, top | 943 ps | first routed top: setup -155.7 ps (class table to rows 2 and 3), hold -32.9 ps at FF into the tiles; open | runs/array_signoff_whole.rst, run 1 |
+| Core clock at SS, 5% OCV, top | 943 ps | second pass (run 3): setup -103.8 ps (array sum to the score registers, 43 endpoints), hold -12.9 ps at FF on 3 scan-in pins; open. Run 2's class table (-155.7 ps), scan_out and tile-input hold misses are gone | runs/array_signoff_whole.rst, run 3 |
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, DRC and mutants included) | runs/tile_signoff_whole.rst |
-| Top whole sign-off | SIGNOFF PASS | run 2 FAIL: equiv and rtl on the rewired tile scan inputs, levels (tile run still going at its start; passes alone), record; open: slack, slew, clock skew, IR; DRC, LVS trace, gatesim, power, bench, mutants pass | runs/array_signoff_whole.rst |
+| Top whole sign-off | SIGNOFF PASS | run 3 (second pass): equiv, rtl, clocks and IR pass (their run 2 pending rows stale, now removed); open: slack, slew (35 pins); DRC, levels and record as recorded in runs/array_signoff_whole.rst | runs/array_signoff_whole.rst, run 3 |
 | Throughput | at least 265 M vectors/s | 353.5 M vectors/s (3 cycles a vector) | bench `+test=workload`, runs/verification.rst |
 | Latency, input register to score | at most 19 cycles | 15 cycles | bench `+test=workload` |
 | Tile starting utilization | 58% | 57.8% (74.79 um square tile, frozen); 66% routed | runs/rtl_freeze.rst, runs/tile_scan_ports.rst |
 | Channels between tiles | at most 10 um | 9.99 um rows, 3.83 um columns | runs/array_placement.rst |
 | SLVT share | at most 32% of cells | tile 0.8% routed, top 4.9% after the tree | runs/tile_scan_ports.rst, runs/array_route.rst |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.31% (sign-off, PASS); top 11.48% on VDD in run 2, over its share (estimate: tiles by Liberty power) | runs/tile_signoff_whole.rst, runs/array_signoff_whole.rst |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.31% (sign-off, PASS); top 0.76% VDD, 0.94% VSS (run 3, PASS); sum 1.25% | runs/tile_signoff_whole.rst, runs/array_signoff_whole.rst, run 3 |
 | Scripted register offsets | within 1 um, fixed when routed | 0.000 um for all 785, FIXED in the routed tile | runs/tile_scan_ports.rst |
 | Tile cells | about 22,000 (limit 44,000) | 22,475 at synthesis | runs/lane_count.rst |
 | Top's own cells | about 12,000 (limit 24,000) | 7,539 at synthesis | runs/lane_count.rst |
@@ -44,22 +48,26 @@ from the sign-off runs named in the last column.
 
 ## Open
 
-- The top's whole sign-off (run 2 on the rebuilt top): FAIL on equiv and rtl (the tile scan inputs
-  rewired by stitching), levels (the tile's run was still going when it started; it passes alone)
-  and record (the top's power figure needs a run with `--record`); the rest is pending or passes.
-- Top timing: setup -155.7 ps from `u_input.vector_id` through the class table to the broadcast
-  registers of rows 2 and 3, and `scan_out` in the functional mode -113.5 ps (each chain returns
-  from row 3 to the south edge). Hold -32.9 ps at FF into the tiles' inputs, which repair at
-  global route (on placement estimates) did not see; it needs an ECO on the routed top. 551
-  pins over the slew limit, clock slew at TT and port skew at `clk`.
-- Flat timing fails on the same paths, and hold into the tiles is 18 ps worse flat than at the
-  tile's pin: the tile kept 3.3 ps of hold after routing, not the 4 to 6 ps that flat timing
-  needs. 1,658 drivers without parasitics in the flat run are not traced yet.
-- The top's static drop is 11.48% on VDD (run 2) against its 2.5% share, so the sum of both levels
-  is over 3%; the VDD bump points and the M8/M9 straps need a second look.
-- The tile scan_in pins rewired by stitching leave equiv's and rtl's macro items (and 24 undecided
-  registers) open; the RTL does not yet wire the chains through the tiles.
-- `make signoff` has not been run from a clean checkout; its steps have been run one by one.
+- Top setup, run 3: -103.8 ps at SS from `u_score_out.array_sum` to the score registers (43
+  endpoints; run 2 had the same path at -117.7 ps behind its class table miss). The output
+  block's saturation check is a chain of eight OR3 gates, a wire crosses tile r1_c1 between its
+  two channels, and the array sum's gated branch is clocked 67 ps after the score registers'.
+  Moving the block into the west strip made the row sums to the array sum miss by 181 ps
+  (runs/array_route.rst), so the block stays where the placer puts it; a balance of those two
+  gated branches, or a review of the block's logic, is the next step.
+- Top hold, run 3: -12.9 ps at FF on three scan-in pins of the configuration registers (from
+  the broadcast registers' QN). The ECO's hold repair ended with none left, timing the nets that
+  it had changed without wires (EST-0027); after routing and extraction these three remain.
+- Slew, run 3: 35 pins over 320 ps at SS (scan_en tree buffers and long repair wires), 551 in run 2.
+- The top's whole sign-off has not passed; run 3's outcome is in runs/array_signoff_whole.rst.
+- Flat timing and the top's scan shift simulation on the second pass: see runs/flat_timing.rst
+  and runs/scan_shift.rst for what was run.
+- `make signoff` from a clean checkout: run in a clone this session, its outcome recorded in
+  runs/make_signoff.rst (started at commit 7c57721 and fast-forwarded to later commits before
+  the stages that they changed; see there).
+- The tile keeps only 3.3 ps of hold after routing; the top's ECO gives the tiles' inputs 20 ps
+  more hold than the SDC asks, for flat timing, which reads hold into the tiles about 18 ps
+  worse than the tiles' views (the views leave out the tile tree's on-chip variation).
 - Mutant 91 of the `--seed 1` draw survives: the configuration hand-off's acknowledge toggle
   inverted into a flip at every `clk` edge. `axi_clk` samples the toggle only on the edges where
   the two agree, so no port can change; this rests on that reasoning, not on a proof.
@@ -91,7 +99,8 @@ machine. Only SIGNOFF PASS from `signoff` is sign-off.
   four-state reset simulation, the tile's flow through global placement, early sign-off of both
   levels and the floorplan check.
 - Flow: `make flow-tile` (tile through placement), `make route-tile` (tile to GDS, LEF and SS, TT
-  and FF Liberty), `make flow-array`, `make cts-array`, `make route-array` (top to GDS),
+  and FF Liberty), `make flow-array`, `make cts-array`, `make route-array` (top to GDS, through
+  its ECO stage on the routed database),
   `make ir-estimate`. Each stage reruns when the content of its inputs changes.
 - Sign-off: `make signoff` builds both levels to GDS, runs `signoff run` whole at each, then our own
   checks (`make own-checks`: scan shift simulation, flat timing on the routed databases, the
