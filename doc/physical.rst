@@ -514,7 +514,13 @@ resized ones are legalised, the wires of every net whose pins changed or moved a
 and the detailed router connects them again. If the router stops with DRT-1231 (a pin without
 access point) on a net that the repair did not touch, that net's wires are taken out too and
 the router runs again, at most three times. If the repair changes nothing, the routing is kept.
-The final stage then fills and extracts the top's ECO database.
+The ECO runs in two rounds: the second round (``array_eco2.tcl``, ``9_eco2.odb``) runs the first
+round's script on the first round's routed database. The first round repairs while timing the
+nets that it has changed without wires (EST-0027), and on the second pass its own repair
+buffers left setup -103.8 ps (a BUFx2 driving a 31 fF wire into the score registers), hold
+-12.9 ps at FF on three scan-in pins and 35 slew misses after routing and extraction (sign-off
+run 3); the second round sees those nets extracted. The final stage then fills and extracts
+the second round's database.
 
 The GDS is streamed by KLayout from the DEF with the platform's technology file, its layer map
 and the cells' GDS, and the cells stay instances. The technology file is written beside the DEF,
