@@ -114,7 +114,7 @@ Run 3
 
 ``signoff run signoff/signal_array.toml -j 8 --record`` on the second pass of the top
 (runs/array_route.rst, section Second pass; the build of commit bcdd1fe, with the ECO stage).
-The lines below are those printed first; the run was still in DRC when this record was written.
+The lines below are those printed first, then the end of the run.
 
 .. code-block:: text
 
@@ -131,12 +131,20 @@ The lines below are those printed first; the run was still in DRC when this reco
    FAIL  ir           fail pending/*: nothing fails under the pending row signal_array:ir
                       (VDD 0.76%, VSS 0.94% of 0.63 V, against the top's 2.5% share)
    PASS  lock, size, structure, design, crossings, placement, grid, bench, parasitics, corners,
-         coverage, macros, exceptions, constrained, sdc, gatesim, power, routing, lvs
+         coverage, macros, exceptions, constrained, sdc, gatesim, power, routing, lvs, mutants
+   PASS  drc          3 of 3 items passed, 2964 s
+   PASS  levels       1 of 1
+   PASS  goals        2 of 2
+   FAIL  record       fail pending/*: nothing fails under the pending row signal_array:record
+                      (16 figures written to runs/signoff.csv, power_mw 74.872 with the tiles)
+   SIGNOFF FAIL signal_array (not signed off): 23 passed; failed: equiv, rtl, ir, clocks, record;
+     open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 The equivalence and RTL checks now pass: the tiles' scan pins are as the RTL wires them. The
 clocks check passes whole (port skew at every corner and clock slew at TT), and so does the
-static drop on both rails. Those four checks fail only because their pending rows, written
-for run 2, no longer match a miss; the rows are removed. Open with figures: setup from the
+static drop on both rails. Those four checks and record fail only because their pending rows,
+written for run 2, no longer match a miss; the rows are removed. With ``--record`` the run wrote
+the top's figures, power included, to runs/signoff.csv. Open with figures: setup from the
 array sum to the score registers (-103.8 ps, run 2's -117.7 ps path), hold at FF on three
 scan-in pins of the configuration registers (-12.9 ps), and 35 slew misses at SS. Run 2's
 setup miss on the class table's read (-155.7 ps) and on ``scan_out`` in func (-113.5 ps), its

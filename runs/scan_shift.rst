@@ -179,3 +179,27 @@ net had one name (``axi_clk_delay_0``, array_signoff_whole.rst, run 1). On the r
 
 Every one of the 17 chains shifts its stitched length (2,450 to 2,455 elements for the column
 chains, 109 for the ``axi_clk`` chain).
+
+Second pass of the top
+----------------------
+
+``make scan-shift`` on the second pass (the build of commit bcdd1fe, routed, after the first
+ECO round), whose chains run through the tiles first and then through a share of the top's
+flops dealt north to south:
+
+.. code-block:: text
+
+   signal_array: 17 chains, 39337 flops in the netlist with 16 tiles
+     chain expected measured inverted  verdict
+         0     2451     2451      yes  pass
+         3     2455     2455      yes  pass
+        12     2450     2450       no  pass
+        15     2454     2454       no  pass
+        16      109      109      yes  pass
+     (the other chains: 2450 to 2455, all pass)
+   SCAN SHIFT PASS
+
+The tile's four chains pass as before (585, 585, 585, 586). The floorplan and target check
+on the same databases passes at both levels (the top: 1,881 scan flops each on one chain,
+chains of 114 or 115 of the top's flops and 109 in chain 16, SLVT 5.3% of 14,904 cells,
+frozen outline, channels at most 9.99 um, west pins in order).

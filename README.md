@@ -31,19 +31,19 @@ run 3, and the verification figures from the sign-off runs named in the last col
 | Core clock at SS, 5% OCV, tile | 943 ps | setup +5.2 ps, hold +0.4 ps over every mode and corner (sign-off) | runs/tile_signoff_whole.rst |
 | Core clock at SS, 5% OCV, top | 943 ps | second pass (run 3): setup -103.8 ps (array sum to the score registers, 43 endpoints), hold -12.9 ps at FF on 3 scan-in pins; open. Run 2's class table (-155.7 ps), scan_out and tile-input hold misses are gone | runs/array_signoff_whole.rst, run 3 |
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, DRC and mutants included) | runs/tile_signoff_whole.rst |
-| Top whole sign-off | SIGNOFF PASS | run 3 (second pass): equiv, rtl, clocks and IR pass (their run 2 pending rows stale, now removed); open: slack, slew (35 pins); DRC, levels and record as recorded in runs/array_signoff_whole.rst | runs/array_signoff_whole.rst, run 3 |
+| Top whole sign-off | SIGNOFF PASS | run 3 (second pass) FAIL: equiv, rtl, clocks, IR and record fail only on stale pending rows of run 2 (removed since, as those checks pass); open: slack, slew (35 pins); DRC, LVS trace, levels, gatesim, power, mutants pass | runs/array_signoff_whole.rst, run 3 |
 | Throughput | at least 265 M vectors/s | 353.5 M vectors/s (3 cycles a vector) | bench `+test=workload`, runs/verification.rst |
 | Latency, input register to score | at most 19 cycles | 15 cycles | bench `+test=workload` |
 | Tile starting utilization | 58% | 57.8% (74.79 um square tile, frozen); 66% routed | runs/rtl_freeze.rst, runs/tile_scan_ports.rst |
 | Channels between tiles | at most 10 um | 9.99 um rows, 3.83 um columns | runs/array_placement.rst |
-| SLVT share | at most 32% of cells | tile 0.8% routed, top 4.9% after the tree | runs/tile_scan_ports.rst, runs/array_route.rst |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.31% (sign-off, PASS); top 0.76% VDD, 0.94% VSS (run 3, PASS); sum 1.25% | runs/tile_signoff_whole.rst, runs/array_signoff_whole.rst, run 3 |
+| SLVT share | at most 32% of cells | tile 0.8% routed; top 5.3% of 14,904 cells (second pass, routed) | runs/tile_scan_ports.rst, runs/scan_shift.rst |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.31% (sign-off, PASS); top 0.76% VDD, 0.94% VSS (run 3, PASS); sum 1.25% (`make ir-sum`, PASS) | runs/tile_signoff_whole.rst, runs/array_signoff_whole.rst, run 3 |
 | Scripted register offsets | within 1 um, fixed when routed | 0.000 um for all 785, FIXED in the routed tile | runs/tile_scan_ports.rst |
 | Tile cells | about 22,000 (limit 44,000) | 22,475 at synthesis | runs/lane_count.rst |
 | Top's own cells | about 12,000 (limit 24,000) | 7,539 at synthesis | runs/lane_count.rst |
 | Bench, coverage, mutants | pass, 90% lines and branches | pass at both levels; coverage 100%; mutants 30/30 over all modules on seeds 1 to 3, control 19/20, 20/20, 20/20 | runs/tile_signoff_whole.rst, runs/mutant_seeds.rst |
 | No control output unknown after reset | none | none, on the RTL and the synthesized netlists | runs/four_state.rst |
-| Scan shift through every chain | every chain | pass on both routed levels: 4 tile chains (585 to 586), 17 top chains (2,450 to 2,455 and 109) | runs/scan_shift.rst |
+| Scan shift through every chain | every chain | pass on both routed levels: 4 tile chains (585 to 586); top's second pass, 17 chains (2,450 to 2,455 and 109) | runs/scan_shift.rst |
 | Flat timing | no negative slack | func setup -155.7 ps, hold -51.0 ps at FF; shift setup +1,303.5 ps | runs/flat_timing.rst |
 
 ## Open
@@ -59,9 +59,10 @@ run 3, and the verification figures from the sign-off runs named in the last col
   the broadcast registers' QN). The ECO's hold repair ended with none left, timing the nets that
   it had changed without wires (EST-0027); after routing and extraction these three remain.
 - Slew, run 3: 35 pins over 320 ps at SS (scan_en tree buffers and long repair wires), 551 in run 2.
-- The top's whole sign-off has not passed; run 3's outcome is in runs/array_signoff_whole.rst.
-- Flat timing and the top's scan shift simulation on the second pass: see runs/flat_timing.rst
-  and runs/scan_shift.rst for what was run.
+- The top's whole sign-off has not passed: run 3 ended in SIGNOFF FAIL on stale pending rows
+  (removed) with slack and slew open. A second ECO round on the routed top (commit 2ef2513)
+  repairs on fully extracted nets; its build and sign-off were under way at this landing.
+- Flat timing on the second pass: see runs/flat_timing.rst for what was run.
 - `make signoff` from a clean checkout: run in a clone this session, its outcome recorded in
   runs/make_signoff.rst (started at commit 7c57721 and fast-forwarded to later commits before
   the stages that they changed; see there).
