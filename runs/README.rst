@@ -225,6 +225,69 @@ routing, and DRC is the detailed router's own count of violations.
      -
      -
      - check_floorplan_bad_input.rst
+   * - top, first routed (rebuilt at commit 45cf235)
+     - GDS
+     - -155.67 ps
+     - -3,342 ps
+     - -32.92 ps FF
+     - 0
+     - 0
+     - 337.8 by 354.2 um die
+     - array_route.rst
+   * - top, whole sign-off, runs 1 and 2
+     - check, failed
+     - -155.7 ps
+     -
+     - -32.0 ps FF
+     -
+     - DRC pass
+     -
+     - array_signoff_whole.rst
+   * - top, second pass, placement (commit b1b2522)
+     - placement
+     - -29.92 ps
+     - -108.31 ps
+     - -23.07 ps
+     -
+     -
+     - design area 91,314 um2 with the tiles, 77%
+     - array_route.rst
+   * - top, second pass, tree and global route
+     - global route
+     - -101.55 ps
+     - -2,015 ps
+     - -40.60 ps FF
+     - 0
+     -
+     - design area 91,612 um2, 78%
+     - array_route.rst
+   * - top, second pass, routed, first ECO round (commit bcdd1fe)
+     - GDS
+     - -103.82 ps
+     - -1,431 ps
+     - -12.93 ps FF
+     - 0
+     - 0
+     - design area 91,709 um2, 78%
+     - array_route.rst
+   * - top, whole sign-off, run 3
+     - check, failed
+     - -103.8 ps
+     -
+     - -12.9 ps FF
+     -
+     - DRC pass
+     - 2,103 um2 of the top's own cells
+     - array_signoff_whole.rst
+   * - make signoff in a clean clone
+     - check
+     -
+     -
+     -
+     -
+     -
+     -
+     - make_signoff.rst
 
 .. image:: signal_array_placed.png
    :width: 300
