@@ -89,3 +89,39 @@ Hold, func, FF
                                           -0.3341   data arrival time
    -------------------------------------------------------------------------------------
                                           -0.0329   slack (VIOLATED)
+
+Run 3, second pass
+------------------
+
+Excerpts of the sign-off command's timing reports of run 3 (array_signoff_whole.rst), the
+build of commit bcdd1fe after its first ECO round. Clock network lines of buffers left out.
+Times in ns.
+
+Setup, func, SS: the array sum to the score registers. The saturation check is a chain of
+eight OR3 gates; ``wire9532`` is a BUFx2 that the first ECO round put on a 31 fF wire, whose
+load then takes 167 ps; the array sum's gated branch is clocked 80 ps after the score
+registers'.
+
+.. code-block:: text
+
+   0.5796 ^ u_score_out.array_sum[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   0.6692 v u_score_out.array_sum[7]$_DFF_P_/QN
+   0.7650 v _10369_/Y (OR3x1_ASAP7_75t_SL)          ... seven more OR3 and an OR2
+   1.1430 v _10377_/Y (AND5x1_ASAP7_75t_L)
+   1.2226 v place3939/Y (BUFx3_ASAP7_75t_L)          fanout 15
+   1.2571 v _10423_/Y (AND3x2_ASAP7_75t_L)
+   1.2921 v wire9532/Y (BUFx2_ASAP7_75t_SL)          31.1 fF, slew 0.134
+   1.4595 v _10424_/Y (OA21x2_ASAP7_75t_L)
+   1.5323 v u_score_out.score_value[3]$_SDFF_PP0_/D
+   required 1.4285 (capture clock 1.4423)            slack -0.1038
+
+Hold, func, FF: a scan-in pin of a configuration register, from a broadcast register beside
+it, with one hold buffer.
+
+.. code-block:: text
+
+   0.3009 ^ g_row[0].u_broadcast.vec_feat[2]$_DFF_P_/CLK
+   0.3375 v g_row[0].u_broadcast.vec_feat[2]$_DFF_P_/QN
+   0.3534 v hold8249/Y (BUFx2_ASAP7_75t_L)
+   0.3536 v u_cfg_bus.cfg_strb[2]$_DFF_P_/SI
+   required 0.3665 (capture clock 0.3678, hold 0.0055) slack -0.0129
