@@ -195,3 +195,54 @@ only 3.3 ps of hold margin after routing, not the 4 to 6 ps that flat timing nee
 Each session reports 1,658 drivers without parasitics and 25 with partial ones. The partial
 ones are the top's delay-buffer nets whose names the netlist could not hold (array_signoff_whole.rst,
 run 1). The 1,658 have not been traced yet, so these figures are estimates for those nets.
+
+Second pass of the top
+----------------------
+
+``make flat-timing`` on the routed tile (commit fab6980) and the top's second pass (build of
+commit bcdd1fe, after its first ECO round), each with the SPEF that its final stage
+extracted:
+
+.. code-block:: text
+
+   make flat-timing TILE_DB=build/flow/signal_tile/final.odb ARRAY_DB=build/flow/signal_array/final.odb \
+     TILE_SPEF=build/flow/signal_tile/final.spef ARRAY_SPEF=build/flow/signal_array/final.spef
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, worst
+     - Setup, across a tile edge
+     - Hold, worst
+     - Hold, across a tile edge
+   * - func, SS
+     - -103.8 ps
+     - 41.1 ps
+     - 11.1 ps
+     - 13.1 ps
+   * - func, FF
+     - 235.3 ps
+     - 235.3 ps
+     - -12.9 ps
+     - 2.1 ps
+   * - shift, SS
+     - 1,141.0 ps
+     - 1,141.0 ps
+     - 11.1 ps
+     - 13.1 ps
+   * - shift, FF
+     - 1,474.7 ps
+     - 1,474.7 ps
+     - -12.9 ps
+     - 2.1 ps
+
+FLAT TIMING FAIL, on the same two misses as the top's sign-off (run 3): setup from the array
+sum to the score registers and hold on three scan-in pins of the configuration registers.
+Hold across the tiles' edges is now positive (2.1 ps at FF, -51.0 ps on the first routed top):
+the ECO stage gives the tiles' clock pins 20 ps more hold than the SDC asks. Each session had
+2,168,341 instances with the sixteen tiles linked.
+
+The 1,627 drivers without parasitics are all clock tree load cells (``clkload*``): 95 in each
+tile and 107 in the top, whose outputs drive nothing, so no net of theirs carries a load.
+That was checked on both databases (every ``clkload`` output has no load pin).

@@ -44,7 +44,7 @@ run 3, and the verification figures from the sign-off runs named in the last col
 | Bench, coverage, mutants | pass, 90% lines and branches | pass at both levels; coverage 100%; mutants 30/30 over all modules on seeds 1 to 3, control 19/20, 20/20, 20/20 | runs/tile_signoff_whole.rst, runs/mutant_seeds.rst |
 | No control output unknown after reset | none | none, on the RTL and the synthesized netlists | runs/four_state.rst |
 | Scan shift through every chain | every chain | pass on both routed levels: 4 tile chains (585 to 586); top's second pass, 17 chains (2,450 to 2,455 and 109) | runs/scan_shift.rst |
-| Flat timing | no negative slack | func setup -155.7 ps, hold -51.0 ps at FF; shift setup +1,303.5 ps | runs/flat_timing.rst |
+| Flat timing | no negative slack | second pass: func setup -103.8 ps, hold -12.9 ps at FF (the sign-off misses); across the tiles' edges setup +41.1 ps, hold +2.1 ps at FF (first routed top -51.0 ps); shift setup +1,141.0 ps | runs/flat_timing.rst |
 
 ## Open
 
@@ -62,7 +62,9 @@ run 3, and the verification figures from the sign-off runs named in the last col
 - The top's whole sign-off has not passed: run 3 ended in SIGNOFF FAIL on stale pending rows
   (removed) with slack and slew open. A second ECO round on the routed top (commit 2ef2513)
   repairs on fully extracted nets; its build and sign-off were under way at this landing.
-- Flat timing on the second pass: see runs/flat_timing.rst for what was run.
+- Flat timing on the second pass fails on the same two misses as sign-off; hold across the
+  tiles' edges is +2.1 ps at FF. The 1,627 drivers without parasitics are clock tree load cells
+  that drive nothing (runs/flat_timing.rst).
 - `make signoff` from a clean checkout: run in a clone this session, its outcome recorded in
   runs/make_signoff.rst (started at commit 7c57721 and fast-forwarded to later commits before
   the stages that they changed; see there).
