@@ -37,8 +37,26 @@ agree at 8 threads.
    SIGNOFF PASS signal_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt,
      levels, goals, faults
 
-The top's sign-off in the clone printed the same items as run 3 in the working tree
-(array_signoff_whole.rst): equiv, rtl, clocks and ir failing only on pending rows of run 2
-that no longer match a miss (removed since), slack open at -103.8 ps setup and -12.9 ps hold,
-electrical open with 35 slew misses. The clone's run has no ``--record``, so its record check
-needs the working tree's run 3 figures.
+The top's sign-off and the own checks in the clone, at commit bcdd1fe (one ECO round):
+
+.. code-block:: text
+
+   SIGNOFF FAIL signal_array (not signed off): 22 passed; failed: equiv, rtl, ir, clocks;
+     open: slack, electrical, record
+   SCAN SHIFT PASS
+   FLAT TIMING FAIL                 (func setup -103.8 ps SS, hold -12.9 ps FF; across the tiles'
+                                     edges +41.1 ps and +2.1 ps)
+   own check flat-timing-final FAILED
+   FOUR_STATE PASS
+   check_floorplan signal_tile: passed
+   check_floorplan signal_array: passed
+   IR SUM PASS
+   make signoff: FAILED
+
+The top's items are those of run 3 in the working tree (array_signoff_whole.rst): equiv, rtl,
+clocks and ir fail only on pending rows of run 2 that no longer match a miss (removed since),
+slack is open at -103.8 ps setup and -12.9 ps hold, electrical with 35 slew misses. The clone's
+run has no ``--record``, so its record check compared with the figures of run 1 in that
+commit's runs/signoff.csv and found the power figure missing (run 3 in the working tree wrote
+it). DRC passed in 2,032 s. ``make signoff`` therefore fails on the top's sign-off and on flat
+timing, as the working tree's runs do; every other own check passes.
