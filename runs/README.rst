@@ -279,6 +279,24 @@ routing, and DRC is the detailed router's own count of violations.
      - DRC pass
      - 2,103 um2 of the top's own cells
      - array_signoff_whole.rst
+   * - top, second ECO round (commit 2ef2513)
+     - GDS
+     - -67.73 ps
+     - -1,055 ps
+     - 7.87 ps FF
+     - 0
+     - 0
+     - design area 91,713 um2, 78%
+     - array_route.rst
+   * - top, whole sign-off, run 4
+     - check, open
+     - -67.7 ps
+     -
+     - +4.2 ps
+     -
+     - DRC pass
+     - 2,108 um2 of the top's own cells
+     - array_signoff_whole.rst
    * - make signoff in a clean clone
      - check
      -

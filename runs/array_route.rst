@@ -219,3 +219,9 @@ and detailed routing took 46 minutes on 8 threads to 0 violations. On the routed
 are over the slew limit, and the ECO's setup repair starts from the path into
 ``u_score_out.score_value[10]`` (-119.6 ps after its slew repair; run 2's array sum to score
 registers path), 75 endpoints in all.
+
+The second ECO round (commit 2ef2513) ran the first round's script on its routed database: 56
+cells added, 51 resized or moved, 214 nets routed again, 0 router violations. After it, the
+final stage's extraction reads setup -67.73 ps at SS (the score registers, and -57.4 ps from the
+row sums into the array sum), hold +10.32 ps at SS and +7.87 ps at FF. Sign-off of that build is
+run 4 in array_signoff_whole.rst.

@@ -150,3 +150,29 @@ scan-in pins of the configuration registers (-12.9 ps), and 35 slew misses at SS
 setup miss on the class table's read (-155.7 ps) and on ``scan_out`` in func (-113.5 ps), its
 201 hold misses into the tiles' inputs, the clock slew at TT and the port skew at ``clk`` are
 gone.
+
+Run 4
+-----
+
+``signoff run signoff/signal_array.toml -j 8 --record`` after the top's second ECO round (the
+build of commit 2ef2513: 56 cells added, 51 resized, 214 nets routed again on the first round's
+routed database; routed to 0 violations), with run 3's stale pending rows removed.
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS: 23 pins over; worst wire7374/A 0.3946 ns (at most 0.32);
+                      4 pins over at TT, 3 at FF; shift the same
+   OPEN  slack        setup/func/SS: -0.067732 ns, u_score_out.array_sum[7]$_DFF_P_/QN to
+                      u_score_out.score_value[6]$_SDFF_PP0_/D; 34 of 5685 endpoints miss
+   PASS  lock, size, structure, equiv, design, crossings, placement, rtl, grid, coverage,
+         parasitics, corners, bench, macros, clocks, exceptions, constrained, sdc, gatesim,
+         routing, power, lvs, ir, mutants
+   PASS  drc          3 of 3 items passed, 1988 s
+   PASS  levels       1 of 1
+   PASS  goals        2 of 2
+   SIGNOFF OPEN signal_array (not signed off): 27 passed; open: slack, electrical;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+All that fails is on the pending list: setup from the array sum to the score registers
+(-67.7 ps, -103.8 ps in run 3) and 23 slew misses at SS (35 in run 3). Hold passes at every
+corner and in both modes (worst +4.2 ps). The run wrote the top's figures to runs/signoff.csv.

@@ -246,3 +246,41 @@ the ECO stage gives the tiles' clock pins 20 ps more hold than the SDC asks. Eac
 The 1,627 drivers without parasitics are all clock tree load cells (``clkload*``): 95 in each
 tile and 107 in the top, whose outputs drive nothing, so no net of theirs carries a load.
 That was checked on both databases (every ``clkload`` output has no load pin).
+
+Second ECO round
+----------------
+
+The same command on the top after its second ECO round (build of commit 2ef2513):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, worst
+     - Setup, across a tile edge
+     - Hold, worst
+     - Hold, across a tile edge
+   * - func, SS
+     - -67.7 ps
+     - 41.1 ps
+     - 10.3 ps
+     - 12.9 ps
+   * - func, FF
+     - 234.1 ps
+     - 234.1 ps
+     - 5.7 ps
+     - 5.7 ps
+   * - shift, SS
+     - 1,142.2 ps
+     - 1,142.2 ps
+     - 10.3 ps
+     - 12.9 ps
+   * - shift, FF
+     - 1,472.1 ps
+     - 1,472.1 ps
+     - 5.7 ps
+     - 5.7 ps
+
+FLAT TIMING FAIL on one miss only: setup at SS from the array sum to the score registers
+(-67.7 ps), the same path as the top's sign-off. Hold passes in both modes at both corners,
+across the tiles' edges too.

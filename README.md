@@ -15,23 +15,23 @@ SIGNOFF PASS on the routed tile (runs/tile_signoff_whole.rst). The top is routed
 committed files and its whole sign-off has been run; its misses stand in `signoff/pending` with
 their figures (runs/array_route.rst, runs/array_signoff_whole.rst). The RTL is frozen at commit
 88f0539, with the outline derived from it (runs/rtl_freeze.rst). A second pass of the top
-(commits 7c57721 to bcdd1fe) moved the class table, the broadcast and configuration registers
+(commits 7c57721 to 2ef2513) moved the class table, the broadcast and configuration registers
 into the west strip, stitched the chains through the tiles first, fixed the channels' rail vias,
-and added an ECO stage on the routed database; its sign-off (run 3) is recorded in
-runs/array_signoff_whole.rst.
+and added two ECO rounds on the routed database; its sign-off run 4 ends in SIGNOFF OPEN, with
+only setup (-67.7 ps) and 23 slew misses open (runs/array_signoff_whole.rst).
 
 ## Targets and results
 
 The tile's figures are from the build of commit fab6980 and its whole sign-off (commit 1c104d2),
-the top's from the second pass (build of commit bcdd1fe, runs/array_route.rst) and its sign-off
-run 3, and the verification figures from the sign-off runs named in the last column.
+the top's from the second pass (build of commit 2ef2513 with two ECO rounds, runs/array_route.rst)
+and its sign-off run 4, and the verification figures from the sign-off runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, tile | 943 ps | setup +5.2 ps, hold +0.4 ps over every mode and corner (sign-off) | runs/tile_signoff_whole.rst |
-| Core clock at SS, 5% OCV, top | 943 ps | second pass (run 3): setup -103.8 ps (array sum to the score registers, 43 endpoints), hold -12.9 ps at FF on 3 scan-in pins; open. Run 2's class table (-155.7 ps), scan_out and tile-input hold misses are gone | runs/array_signoff_whole.rst, run 3 |
+| Core clock at SS, 5% OCV, top | 943 ps | second pass after two ECO rounds (run 4): setup -67.7 ps (array sum to the score registers, 34 endpoints), hold +4.2 ps; open. Run 2's class table (-155.7 ps), scan_out and tile-input hold misses are gone | runs/array_signoff_whole.rst, run 4 |
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, DRC and mutants included) | runs/tile_signoff_whole.rst |
-| Top whole sign-off | SIGNOFF PASS | run 3 (second pass) FAIL: equiv, rtl, clocks, IR and record fail only on stale pending rows of run 2 (removed since, as those checks pass); open: slack, slew (35 pins); DRC, LVS trace, levels, gatesim, power, mutants pass | runs/array_signoff_whole.rst, run 3 |
+| Top whole sign-off | SIGNOFF PASS | run 4: SIGNOFF OPEN, 27 checks pass (DRC, LVS trace, equiv, rtl, clocks, IR, gatesim, power, mutants among them); open, with figures in signoff/pending: slack and slew (23 pins) | runs/array_signoff_whole.rst, run 4 |
 | Throughput | at least 265 M vectors/s | 353.5 M vectors/s (3 cycles a vector) | bench `+test=workload`, runs/verification.rst |
 | Latency, input register to score | at most 19 cycles | 15 cycles | bench `+test=workload` |
 | Tile starting utilization | 58% | 57.8% (74.79 um square tile, frozen); 66% routed | runs/rtl_freeze.rst, runs/tile_scan_ports.rst |
@@ -44,30 +44,31 @@ run 3, and the verification figures from the sign-off runs named in the last col
 | Bench, coverage, mutants | pass, 90% lines and branches | pass at both levels; coverage 100%; mutants 30/30 over all modules on seeds 1 to 3, control 19/20, 20/20, 20/20 | runs/tile_signoff_whole.rst, runs/mutant_seeds.rst |
 | No control output unknown after reset | none | none, on the RTL and the synthesized netlists | runs/four_state.rst |
 | Scan shift through every chain | every chain | pass on both routed levels: 4 tile chains (585 to 586); top's second pass, 17 chains (2,450 to 2,455 and 109) | runs/scan_shift.rst |
-| Flat timing | no negative slack | second pass: func setup -103.8 ps, hold -12.9 ps at FF (the sign-off misses); across the tiles' edges setup +41.1 ps, hold +2.1 ps at FF (first routed top -51.0 ps); shift setup +1,141.0 ps | runs/flat_timing.rst |
+| Flat timing | no negative slack | after the second ECO round: func setup -67.7 ps at SS (the sign-off miss); hold passes everywhere (+5.7 ps at FF, across the tiles' edges too); shift setup +1,142.2 ps | runs/flat_timing.rst |
 
 ## Open
 
-- Top setup, run 3: -103.8 ps at SS from `u_score_out.array_sum` to the score registers (43
-  endpoints; run 2 had the same path at -117.7 ps behind its class table miss). The output
+- Top setup, run 4: -67.7 ps at SS from `u_score_out.array_sum` to the score registers (34
+  endpoints; -117.7 ps in run 2 behind its class table miss, -103.8 ps in run 3). The output
   block's saturation check is a chain of eight OR3 gates, a wire crosses tile r1_c1 between its
-  two channels, and the array sum's gated branch is clocked 67 ps after the score registers'.
-  Moving the block into the west strip made the row sums to the array sum miss by 181 ps
+  two channels, and the array sum's gated branch is clocked after the score registers'. Moving
+  the block into the west strip made the row sums to the array sum miss by 181 ps
   (runs/array_route.rst), so the block stays where the placer puts it; a balance of those two
   gated branches, or a review of the block's logic, is the next step.
-- Top hold, run 3: -12.9 ps at FF on three scan-in pins of the configuration registers (from
-  the broadcast registers' QN). The ECO's hold repair ended with none left, timing the nets that
-  it had changed without wires (EST-0027); after routing and extraction these three remain.
-- Slew, run 3: 35 pins over 320 ps at SS (scan_en tree buffers and long repair wires), 551 in run 2.
-- The top's whole sign-off has not passed: run 3 ended in SIGNOFF FAIL on stale pending rows
-  (removed) with slack and slew open. A second ECO round on the routed top (commit 2ef2513)
-  repairs on fully extracted nets; its build and sign-off were under way at this landing.
-- Flat timing on the second pass fails on the same two misses as sign-off; hold across the
-  tiles' edges is +2.1 ps at FF. The 1,627 drivers without parasitics are clock tree load cells
+- Slew, run 4: 23 pins over 320 ps at SS (long repair wires and scan_en tree buffers); 551 in
+  run 2.
+- The top's whole sign-off is SIGNOFF OPEN (run 4): everything else passes.
+- Flat timing after the second ECO round fails on the sign-off's setup miss only; hold passes,
+  across the tiles' edges too. The 1,627 drivers without parasitics are clock tree load cells
   that drive nothing (runs/flat_timing.rst).
-- `make signoff` from a clean checkout: run in a clone this session, its outcome recorded in
-  runs/make_signoff.rst (started at commit 7c57721 and fast-forwarded to later commits before
-  the stages that they changed; see there).
+- `make signoff` from a clean checkout was run in a clone at the first ECO round (commit bcdd1fe;
+  started at 7c57721 and fast-forwarded before the stages that later commits changed): FAILED
+  on the top's sign-off and flat timing, with the tile's SIGNOFF PASS and every other own check
+  passing, and both levels' final DEFs equal to the working tree's (runs/make_signoff.rst). It
+  has not been run again since the second ECO round.
+- The ECO rounds repair while timing the nets that they change without wires (EST-0027); the
+  second round exists for that reason, and its script runs the first round's with the file
+  names mapped, so that the first round's stage keeps its inputs.
 - The tile keeps only 3.3 ps of hold after routing; the top's ECO gives the tiles' inputs 20 ps
   more hold than the SDC asks, for flat timing, which reads hold into the tiles about 18 ps
   worse than the tiles' views (the views leave out the tile tree's on-chip variation).
