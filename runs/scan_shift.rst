@@ -203,3 +203,7 @@ The tile's four chains pass as before (585, 585, 585, 586). The floorplan and ta
 on the same databases passes at both levels (the top: 1,881 scan flops each on one chain,
 chains of 114 or 115 of the top's flops and 109 in chain 16, SLVT 5.3% of 14,904 cells,
 frozen outline, channels at most 9.99 um, west pins in order).
+
+After the top's second ECO round (build of commit 2ef2513) the simulation was run again: all
+17 top chains and the tile's 4 pass with the same lengths (``SCAN SHIFT PASS``), and the
+floorplan and target check passes at both levels (the top's SLVT share 5.6% of 14,960 cells).

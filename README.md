@@ -36,14 +36,14 @@ and its sign-off run 4, and the verification figures from the sign-off runs name
 | Latency, input register to score | at most 19 cycles | 15 cycles | bench `+test=workload` |
 | Tile starting utilization | 58% | 57.8% (74.79 um square tile, frozen); 66% routed | runs/rtl_freeze.rst, runs/tile_scan_ports.rst |
 | Channels between tiles | at most 10 um | 9.99 um rows, 3.83 um columns | runs/array_placement.rst |
-| SLVT share | at most 32% of cells | tile 0.8% routed; top 5.3% of 14,904 cells (second pass, routed) | runs/tile_scan_ports.rst, runs/scan_shift.rst |
+| SLVT share | at most 32% of cells | tile 0.8% routed; top 5.6% of 14,960 cells (after the second ECO round) | runs/tile_scan_ports.rst, runs/scan_shift.rst |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.31% (sign-off, PASS); top 0.76% VDD, 0.94% VSS (run 3, PASS); sum 1.25% (`make ir-sum`, PASS) | runs/tile_signoff_whole.rst, runs/array_signoff_whole.rst, run 3 |
 | Scripted register offsets | within 1 um, fixed when routed | 0.000 um for all 785, FIXED in the routed tile | runs/tile_scan_ports.rst |
 | Tile cells | about 22,000 (limit 44,000) | 22,475 at synthesis | runs/lane_count.rst |
 | Top's own cells | about 12,000 (limit 24,000) | 7,539 at synthesis | runs/lane_count.rst |
 | Bench, coverage, mutants | pass, 90% lines and branches | pass at both levels; coverage 100%; mutants 30/30 over all modules on seeds 1 to 3, control 19/20, 20/20, 20/20 | runs/tile_signoff_whole.rst, runs/mutant_seeds.rst |
 | No control output unknown after reset | none | none, on the RTL and the synthesized netlists | runs/four_state.rst |
-| Scan shift through every chain | every chain | pass on both routed levels: 4 tile chains (585 to 586); top's second pass, 17 chains (2,450 to 2,455 and 109) | runs/scan_shift.rst |
+| Scan shift through every chain | every chain | pass on both routed levels: 4 tile chains (585 to 586); the top after its second ECO round, 17 chains (2,450 to 2,455 and 109) | runs/scan_shift.rst |
 | Flat timing | no negative slack | after the second ECO round: func setup -67.7 ps at SS (the sign-off miss); hold passes everywhere (+5.7 ps at FF, across the tiles' edges too); shift setup +1,142.2 ps | runs/flat_timing.rst |
 
 ## Open
