@@ -69,6 +69,11 @@ and its sign-off run 4, and the verification figures from the sign-off runs name
 - The ECO rounds repair while timing the nets that they change without wires (EST-0027); the
   second round exists for that reason, and its script runs the first round's with the file
   names mapped, so that the first round's stage keeps its inputs.
+- `duplicates` lists repeated code added this session: `array_place.tcl` repeats the placement
+  sequence of `place.tcl` (kept apart so that the signed-off tile's stage keeps its inputs), the
+  port-register search is in both `array_cts.tcl` and `array_eco.tcl`, and the cone walks of the
+  top's placement repeat each other and the row adders' pull-back. They are to be merged when the
+  top is next rebuilt from placement.
 - The tile keeps only 3.3 ps of hold after routing; the top's ECO gives the tiles' inputs 20 ps
   more hold than the SDC asks, for flat timing, which reads hold into the tiles about 18 ps
   worse than the tiles' views (the views leave out the tile tree's on-chip variation).
