@@ -36,7 +36,7 @@ flat-timing:
 	for mode in func shift; do \
 	  pids=; \
 	  for corner in slow fast; do \
-	    MODE=$$mode CORNER=$$corner PARASITICS=$$parasitics CLOCK_TREE=$(CLOCK_TREE) \
+	    REPORT_DIR=$(CHECK_SCRATCH) MODE=$$mode CORNER=$$corner PARASITICS=$$parasitics CLOCK_TREE=$(CLOCK_TREE) \
 	    TILE_NETLIST=$(CHECK_SCRATCH)/signal_tile.v ARRAY_NETLIST=$(CHECK_SCRATCH)/signal_array.v \
 	    TILE_SPEF=$$tile_spef ARRAY_SPEF=$$array_spef \
 	    sta -no_init -exit scripts/flat_timing.tcl > $(CHECK_SCRATCH)/flat_timing_$${mode}_$${corner}.log 2>&1 & \

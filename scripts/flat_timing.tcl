@@ -76,7 +76,8 @@ if {[setting CLOCK_TREE 0]} {
 if {[catch {read_sdc flow/sdc/signal_array.$mode.sdc} message]} { fail "constraints: $message" }
 
 # Slack
-set report build/scan/flat_timing_${mode}_${corner}.rpt
+# Reports go to the caller's scratch folder.
+set report [setting REPORT_DIR]/flat_timing_${mode}_${corner}.rpt
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set file [open $report w]
 puts $file $annotation
