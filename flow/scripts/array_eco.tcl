@@ -75,70 +75,12 @@ proc placed_cells {} {
 }
 set before [placed_cells]
 
-# Port register balance
-# Sign-off wants registers on port paths within 5% of the period (47 ps) of their mean
-# arrival, and in the functional mode the last flop of each scan chain is one too (its
-# scan_out port has the score outputs' budget). Those flops sit in the south strip, far from
-# the clk port, and came out up to 55 ps after the mean, while the input registers near the
-# port came out up to 89 ps before it (first ECO of the third pass). Each ungated leaf
-# clock net whose port registers are on average more than 12 ps before the latest port
-# register less 30 ps gets BUFx4 delay buffers (about 24 ps each at SS) in front of all its
-# loads, so that the port registers end within about 42 ps of each other. Timed here on the
-# extracted tree; this runs before any repair, so that setup and hold are repaired with the
-# new clock arrivals.
-proc scan_out_registers {} {
-  set found {}
-  foreach path [find_timing_paths -to [get_ports {scan_out[*]}] -path_delay max -group_path_count 100 -endpoint_path_count 1] {
-    set pin [get_property $path startpoint]
-    if {![$pin is_top_level_port]} { dict set found [get_full_name [$pin instance]] 1 }
-  }
-  return $found
-}
-set arrivals {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-  dict set arrivals [get_full_name [$pin instance]] [dict get $corners slow]
-}
-set port_arrivals {}
-set leaves {}
-dict for {name flag} [dict merge [port_registers] [scan_out_registers]] {
-  if {![dict exists $arrivals $name]} continue
-  lappend port_arrivals [dict get $arrivals $name]
-  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [gate_above $inst] ne "NULL"} continue
-  dict lappend leaves [[$inst findITerm CLK] getNet] [dict get $arrivals $name]
-}
-set latest [tcl::mathfunc::max {*}$port_arrivals]
-set mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
-set target [expr {$latest - 30e-12}]
-set out [open $summary a]
-puts $out [format "port registers: %d, mean %.1f ps, latest %.1f ps, target %.1f ps" \
-  [llength $port_arrivals] [expr {$mean * 1e12}] [expr {$latest * 1e12}] [expr {$target * 1e12}]]
-close $out
-set delayed 0
-set out [open $summary a]
-dict for {net values} $leaves {
-  set early [expr {$target - [tcl::mathop::+ {*}$values] / [llength $values]}]
-  if {$early <= 12e-12} continue
-  set buffers [expr {int(round($early / 24e-12))}]
-  set driver [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? [$it getInst] : [continue]}}]
-  if {[llength $driver] != 1} continue
-  set loads [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? [continue] : $it}}]
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
-  # The buffers and their nets take different names: the written netlist holds cells and
-  # wires in one name space, and a shared name stopped every netlist check of sign-off.
-  for {set k 0} {$k < $buffers} {incr k} {
-    set leaf_name [[[lindex $loads 0] getNet] getName]
-    set pins [lmap it $loads {get_pins "[[$it getInst] getName]/[[$it getMTerm] getName]"}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $leaf_name -load_pins $pins \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name port_clk_delay -net_name port_clk_delay_net
-  }
-  incr delayed $buffers
-  puts $out [format "port registers on %s: %d, %.1f ps before the target %.1f ps; %d delay buffers" \
-    [$net getName] [llength $values] [expr {$early * 1e12}] [expr {$target * 1e12}] $buffers]
-}
-puts $out "port register balance: $delayed delay buffers"
-close $out
+# Port register balance (see its script): every register on a port path within 25 ps of
+# the mean clock arrival of all the top's clk registers, at both corners, before any
+# repair, so that setup and hold are repaired with the new clock arrivals. The nets whose
+# pins it changed are routed again in the first pass.
+source flow/scripts/array_port_balance.tcl
+set balance_nets [port_balance $summary 25e-12]
 
 # Detailed routing of the nets taken out. On a routed database the router can stop with
 # DRT-1231 (a pin without access point) on a net that the repair did not touch; that
@@ -236,6 +178,9 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
     }
+  }
+  if {$pass == 1} {
+    foreach net $balance_nets { dict set touched $net 1 }
   }
   dict for {net flag} $touched {
     set wire [$net getWire]

@@ -1,0 +1,184 @@
+# Port register balance on the routed top, sourced by the ECO stage before its repair passes
+#
+# Sign-off's clocks check holds every register on a port path within 5% of the period
+# (47.15 ps) of the mean clock arrival over all of the clock's registers, at each corner,
+# an arrival being taken midway between its early and late latency. In the functional
+# mode the last flop of each scan chain is such a register too (its scan_out port has the
+# score outputs' budget).
+#
+# On the routed top of the third pass, before the ECO, the input registers near the clk
+# port were clocked about 80 ps before the mean of the top's 1,836 clk registers, and the
+# chains' last flops in the south strip about 60 ps after it: their leaves hang from a
+# branch that clock net repair cut into five buffered wires on its way from the middle of
+# the die. The first ECO of the third pass delayed the early leaves towards the latest
+# port register by a computed count of buffers; they ended up to 54 ps after the mean and
+# sign-off's run 5 failed on it. Here every port register is brought within the window of
+# the mean of all registers instead, and timed again after every change:
+# - an early one gets a delay buffer (BUFx4) in front of the early port registers of its
+#   leaf net, one buffer at a time;
+# - a late one moves up its clock path onto the input net of its leaf's driver (a buffer),
+#   one level at a time; a move that would leave it early, or its leaf without a load, is
+#   not made.
+# Both corners are judged, as sign-off does. The procedure returns the nets whose pins it
+# changed, which the first repair pass routes again.
+
+# Flops of the scan chains' ends: the registers that drive a scan_out port
+proc scan_out_registers {} {
+  set found {}
+  foreach path [find_timing_paths -to [get_ports {scan_out[*]}] -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port]} { dict set found [get_full_name [$pin instance]] 1 }
+  }
+  return $found
+}
+
+# {instance {corner seconds}} of the clock's registers (not the tiles), midway between
+# the early and the late latency, as sign-off takes them
+proc register_arrivals {clock} {
+  set arrivals {}
+  set all [::clock_arrival::latencies]
+  if {![dict exists $all $clock]} { error "no register of $clock is clocked" }
+  dict for {pin corners} [dict get $all $clock] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    dict set arrivals [get_full_name [$pin instance]] $corners
+  }
+  return $arrivals
+}
+
+proc mean_arrivals {arrivals} {
+  set sums {}
+  dict for {name corners} $arrivals {
+    dict for {corner time} $corners {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  return [dict map {corner sum} $sums { expr {$sum / [dict size $arrivals]} }]
+}
+
+# Offset from the mean at the corner where it is furthest: {late early} in seconds
+proc offsets {arrivals means name} {
+  set late -1.0
+  set early 1.0
+  dict for {corner time} [dict get $arrivals $name] {
+    set offset [expr {$time - [dict get $means $corner]}]
+    set late [expr {max($late, $offset)}]
+    set early [expr {min($early, $offset)}]
+  }
+  return [list $late $early]
+}
+
+proc db_inst {name} {
+  return [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+}
+
+proc net_driver {net} {
+  set drivers [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]
+  if {[llength $drivers] != 1 || [llength [$net getBTerms]]} { return NULL }
+  return [lindex $drivers 0]
+}
+
+proc port_balance {summary window} {
+  set block [ord::get_db_block]
+  set names [dict keys [dict merge [port_registers] [scan_out_registers]]]
+  set touched {}
+  set log [open $summary a]
+  set arrivals [register_arrivals clk]
+  set means [mean_arrivals $arrivals]
+  set names [lmap name $names {expr {[dict exists $arrivals $name] ? $name : [continue]}}]
+  set worst 0.0
+  foreach name $names { lassign [offsets $arrivals $means $name] late early; set worst [expr {max($worst, $late, -$early)}] }
+  puts $log [format "port register balance: %d port registers, mean of %d registers %s, worst offset %.1f ps, window %.1f ps" \
+    [llength $names] [dict size $arrivals] \
+    [join [dict values [dict map {corner time} $means {format "%s %.1f ps" $corner [expr {$time * 1e12}]}]] ", "] \
+    [expr {$worst * 1e12}] [expr {$window * 1e12}]]
+  set buffers 0
+  set moves 0
+  set settled {}
+  for {set round 1} {$round <= 10} {incr round} {
+    set changed 0
+    # Early registers, grouped by their clock net; one buffer per net and round
+    set early_nets {}
+    set late_names {}
+    foreach name $names {
+      if {[dict exists $settled $name]} continue
+      lassign [offsets $arrivals $means $name] late early
+      set inst [db_inst $name]
+      if {$early < -$window} {
+        dict lappend early_nets [[$inst findITerm CLK] getNet] $inst
+      } elseif {$late > $window} {
+        lappend late_names $name
+      }
+    }
+    dict for {net insts} $early_nets {
+      if {[net_driver $net] eq "NULL"} {
+        foreach inst $insts { dict set settled [string map {\\[ [ \\] ]} [$inst getName]] 1 }
+        puts $log "  [$net getName]: no single driving cell, left as it is"
+        continue
+      }
+      lassign [[lindex $insts 0] getLocation] x y
+      set pins [lmap inst $insts {get_pins "[$inst getName]/CLK"}]
+      # The buffers and their nets take different names: the written netlist holds cells
+      # and wires in one name space, and a shared name stopped every netlist check of sign-off.
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name port_clk_delay -net_name port_clk_delay_net
+      dict set touched [$net getName] 1
+      incr buffers
+      incr changed
+    }
+    # Late registers, one level up each
+    foreach name $late_names {
+      set inst [db_inst $name]
+      set clk [$inst findITerm CLK]
+      set leaf [$clk getNet]
+      set driver [net_driver $leaf]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        dict set settled $name 1
+        puts $log "  $name: clock net [$leaf getName] not driven by a buffer, left as it is"
+        continue
+      }
+      set loads [lmap it [$leaf getITerms] {expr {[$it isOutputSignal] ? [continue] : $it}}]
+      if {[llength $loads] < 2} {
+        dict set settled $name 1
+        puts $log "  $name: the last load of [$leaf getName], left as it is"
+        continue
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {[net_driver $upper] eq "NULL"} {
+        dict set settled $name 1
+        puts $log "  $name: [$upper getName] is driven by the port, left as it is"
+        continue
+      }
+      $clk disconnect
+      $clk connect $upper
+      set after [register_arrivals clk]
+      lassign [offsets $after [mean_arrivals $after] $name] late early
+      if {$early < -$window} {
+        $clk disconnect
+        $clk connect $leaf
+        dict set settled $name 1
+        puts $log [format "  %s: a move onto %s would leave it %.1f ps early, taken back" $name [$upper getName] [expr {-$early * 1e12}]]
+        continue
+      }
+      dict set touched [$leaf getName] 1
+      dict set touched [$upper getName] 1
+      puts $log [format "  %s: moved from %s onto %s, now %.1f ps late" $name [$leaf getName] [$upper getName] [expr {$late * 1e12}]]
+      incr moves
+      incr changed
+    }
+    set arrivals [register_arrivals clk]
+    set means [mean_arrivals $arrivals]
+    if {!$changed} break
+  }
+  set worst 0.0
+  set worst_name ""
+  foreach name $names {
+    lassign [offsets $arrivals $means $name] late early
+    set offset [expr {max($late, -$early)}]
+    if {$offset > $worst} { set worst $offset; set worst_name $name }
+  }
+  puts $log [format "port register balance: %d delay buffers, %d moves in %d rounds; worst offset %.1f ps (%s); mean %s" \
+    $buffers $moves [expr {min($round, 10)}] [expr {$worst * 1e12}] $worst_name \
+    [join [dict values [dict map {corner time} $means {format "%s %.1f ps" $corner [expr {$time * 1e12}]}]] ", "]]
+  close $log
+  return [lmap net [dict keys $touched] {$block findNet $net}]
+}
