@@ -140,3 +140,84 @@ hold at FF and about 10 ps of setup against what the repair estimated, which is 
 is needed; the second pass changes so little that its estimate and its extraction agree within
 2.3 ps. Detailed routing is most of the stage's 75 minutes (about 30 minutes for pass 1's 2,003
 cells, 25 for pass 2's 38, since the router's passes cover the whole top either way).
+
+Third run on the third pass: balance against the mean of all registers
+----------------------------------------------------------------------
+
+Sign-off's run 5 on the second run's build failed the clocks check: the functional mode's port
+registers must be within 47.15 ps (5% of the period) of the mean clock arrival of all the top's
+1,836 ``clk`` registers, each arrival taken midway between its early and late latency, and the
+second run had balanced the port registers among themselves instead. The early leaves had been
+delayed towards the latest port register less 30 ps, so the input registers ended up to 48 ps
+after the mean, and the chains' last flops in the south strip (``u_cfg_bus``), which nothing had
+moved, 53.7 ps after it. Their leaves hang from a branch that the tree's clock net repair cut
+into five buffered wires on its way from the middle of the die.
+
+``flow/scripts/array_port_balance.tcl`` (commit 9771b6f) now takes the mean over all the
+clock's registers as sign-off does (with sign-off's own ``::clock_arrival::latencies``) and
+brings each port register within 25 ps of it at both corners, timing the top again after every
+change: an early register gets one BUFx4 in front of it and the other early port registers of its
+leaf net, a late one moves up its clock path onto the input net of its leaf buffer (not past a
+clock gate or the port, never leaving a leaf without a load, and not if the move would leave it
+early). On the same routed database as the first two runs:
+
+.. code-block:: text
+
+   port register balance: 131 port registers, mean of 1836 registers slow 532.7 ps,
+     fast 318.6 ps, worst offset 89.7 ps, window 25.0 ps
+   ... 35 moves: 19 input registers (vector_data, vector_valid, core_reset_q) and score_valid
+     onto net7570, 16 u_cfg_bus registers onto net7567, each now 12.5 to 21.6 ps late
+   port register balance: 28 delay buffers, 35 moves in 5 rounds; worst offset 24.5 ps
+     (u_input.vector_id[11]$_DFF_P_); mean slow 534.0 ps, fast 319.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Setup SS
+     - Hold SS
+     - Hold FF
+     - Slew misses
+     - Cells added
+   * - routed, extracted (before the stage)
+     - +10.94 ps
+     - -6.91 ps
+     - -44.29 ps
+     - 3
+     -
+   * - pass 1, repaired
+     - +9.22 ps
+     - +10.47 ps
+     - +8.01 ps
+     - 0
+     - 1,556 (28 of them clock delay buffers)
+   * - pass 1, routed (0 violations), extracted
+     - -3.58 ps
+     - +10.31 ps
+     - -11.89 ps
+     - 0
+     -
+   * - pass 2, repaired
+     - +12.89 ps
+     - +10.31 ps
+     - +8.05 ps
+     - 0
+     - 101
+   * - pass 2, routed (0 violations), extracted
+     - +8.01 ps
+     - +10.23 ps
+     - +3.84 ps
+     - 0
+     -
+
+Two passes, kept pass 2. With 28 delay buffers in place of 47, the input registers that launch
+the class read (``u_input.vector_id``) sit behind two delay buffers where the second run gave their
+leaves four or five, and the top's worst setup after the stage is +8.0 ps (+3.8 ps in the second run). In a session that loaded the final
+database with its own extraction and ran the balance's procedures (``register_arrivals``,
+``mean_arrivals``, ``offsets``) over the same register set, without changing anything, the worst
+port register was 36.5 ps after the mean at SS (``u_cfg_bus.toggle_copy``), against 24.5 ps when
+the balance estimated it: the moved registers' clock wires route longer than their Steiner
+estimate. The final stage's own extraction reads +8.01 ps setup at SS and +0.33 ps hold at FF;
+that hold path starts at ``scan_en``, which the flow leaves free so that shift paths get hold
+repair, and which sign-off's functional mode holds at 0. The stage took 89 minutes beside
+another build on the machine's other cores.

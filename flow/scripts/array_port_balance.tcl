@@ -12,13 +12,23 @@
 # branch that clock net repair cut into five buffered wires on its way from the middle of
 # the die. The first ECO of the third pass delayed the early leaves towards the latest
 # port register by a computed count of buffers; they ended up to 54 ps after the mean and
-# sign-off's run 5 failed on it. Here every port register is brought within the window of
-# the mean of all registers instead, and timed again after every change:
-# - an early one gets a delay buffer (BUFx4) in front of the early port registers of its
-#   leaf net, one buffer at a time;
-# - a late one moves up its clock path onto the input net of its leaf's driver (a buffer),
-#   one level at a time; a move that would leave it early, or its leaf without a load, is
-#   not made.
+# sign-off's run 5 failed on it. Here the port registers are brought towards the mean of all
+# registers instead, and the top is timed again after every change:
+# - an early one (more than early_window before the mean) gets a delay buffer (BUFx4) in front
+#   of it and the other early port registers of its leaf net, one buffer at a time;
+# - a late one (more than early_window after the mean) first gets stronger buffers on its
+#   branch, its leaf's driver and the one above it;
+# - one still late (more than late_window after the mean) moves up its clock path onto the input
+#   net of its leaf's driver (a buffer), one level at a time; a move that would leave it
+#   early, or its leaf without a load, is not made. The driver of each net that takes moved
+#   registers is then made a BUFx16f, since those registers hang on that net's long wire.
+# The late window is wider than the early one. A moved register is timed on the net's old
+# extracted parasitics with a pin added, which read it 12 ps early and its clock slew far too
+# fast: in the third run on the third pass, with both windows at 25 ps, the chains' last flops
+# came out 36.5 ps after the mean instead of 21.6, and twenty input registers moved onto one
+# BUFx6f's net got 78.5 ps of clock slew at TT (sign-off's limit is 60 ps). The input registers
+# that were up to 44.1 ps late stay where they are then, and their arrival, on nets that this
+# step does not touch, is the extracted one.
 # Both corners are judged, as sign-off does. The procedure returns the nets whose pins it
 # changed, which the first repair pass routes again.
 
@@ -77,7 +87,7 @@ proc net_driver {net} {
   return [lindex $drivers 0]
 }
 
-proc port_balance {summary window} {
+proc port_balance {summary early_window late_window reload} {
   set block [ord::get_db_block]
   set names [dict keys [dict merge [port_registers] [scan_out_registers]]]
   set touched {}
@@ -87,13 +97,44 @@ proc port_balance {summary window} {
   set names [lmap name $names {expr {[dict exists $arrivals $name] ? $name : [continue]}}]
   set worst 0.0
   foreach name $names { lassign [offsets $arrivals $means $name] late early; set worst [expr {max($worst, $late, -$early)}] }
-  puts $log [format "port register balance: %d port registers, mean of %d registers %s, worst offset %.1f ps, window %.1f ps" \
+  puts $log [format "port register balance: %d port registers, mean of %d registers %s, worst offset %.1f ps, windows %.1f ps early and %.1f ps late" \
     [llength $names] [dict size $arrivals] \
     [join [dict values [dict map {corner time} $means {format "%s %.1f ps" $corner [expr {$time * 1e12}]}]] ", "] \
-    [expr {$worst * 1e12}] [expr {$window * 1e12}]]
+    [expr {$worst * 1e12}] [expr {$early_window * 1e12}] [expr {$late_window * 1e12}]]
+  # Late registers first get stronger buffers on their branch: their leaf's driver and the
+  # driver of that leaf's input net become BUFx16f, which keeps the nets and their extracted
+  # wires and speeds up the whole branch (7 to 11 ps at SS on the third pass). The masters
+  # are swapped in the database, and the parasitics are then read again (reload), since a
+  # swap leaves its nets' parasitics marked invalid and the next insert_buffer stops on that
+  # (EST-0104); replace_cell did the same.
+  set strong {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set resized {}
+  foreach name $names {
+    lassign [offsets $arrivals $means $name] late early
+    if {$late <= $early_window} continue
+    set net [[[db_inst $name] findITerm CLK] getNet]
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master]} break
+      if {$master ni $strong && ![dict exists $resized [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+        dict set resized [$inst getName] $master
+        puts $log "  [$inst getName] on the clock path of $name: $master made BUFx16f_ASAP7_75t_SL"
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  if {[dict size $resized]} { {*}$reload }
+  set arrivals [register_arrivals clk]
+  set means [mean_arrivals $arrivals]
+
   set buffers 0
   set moves 0
   set settled {}
+  set uppers {}
   for {set round 1} {$round <= 10} {incr round} {
     set changed 0
     # Early registers, grouped by their clock net; one buffer per net and round
@@ -103,9 +144,9 @@ proc port_balance {summary window} {
       if {[dict exists $settled $name]} continue
       lassign [offsets $arrivals $means $name] late early
       set inst [db_inst $name]
-      if {$early < -$window} {
+      if {$early < -$early_window} {
         dict lappend early_nets [[$inst findITerm CLK] getNet] $inst
-      } elseif {$late > $window} {
+      } elseif {$late > $late_window} {
         lappend late_names $name
       }
     }
@@ -152,7 +193,7 @@ proc port_balance {summary window} {
       $clk connect $upper
       set after [register_arrivals clk]
       lassign [offsets $after [mean_arrivals $after] $name] late early
-      if {$early < -$window} {
+      if {$early < -$early_window} {
         $clk disconnect
         $clk connect $leaf
         dict set settled $name 1
@@ -161,6 +202,7 @@ proc port_balance {summary window} {
       }
       dict set touched [$leaf getName] 1
       dict set touched [$upper getName] 1
+      dict set uppers [$upper getName] 1
       puts $log [format "  %s: moved from %s onto %s, now %.1f ps late" $name [$leaf getName] [$upper getName] [expr {$late * 1e12}]]
       incr moves
       incr changed
@@ -169,6 +211,21 @@ proc port_balance {summary window} {
     set means [mean_arrivals $arrivals]
     if {!$changed} break
   }
+  # Stronger drivers on the nets that took moved registers
+  set swapped 0
+  dict for {name flag} $uppers {
+    set driver [[net_driver [$block findNet $name]] getInst]
+    set master [[$driver getMaster] getName]
+    if {$master ni $strong} {
+      $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+      dict set resized [$driver getName] $master
+      incr swapped
+      puts $log "  [$driver getName] driving $name: $master made BUFx16f_ASAP7_75t_SL"
+    }
+  }
+  if {$swapped} { {*}$reload }
+  set arrivals [register_arrivals clk]
+  set means [mean_arrivals $arrivals]
   set worst 0.0
   set worst_name ""
   foreach name $names {
@@ -176,8 +233,8 @@ proc port_balance {summary window} {
     set offset [expr {max($late, -$early)}]
     if {$offset > $worst} { set worst $offset; set worst_name $name }
   }
-  puts $log [format "port register balance: %d delay buffers, %d moves in %d rounds; worst offset %.1f ps (%s); mean %s" \
-    $buffers $moves [expr {min($round, 10)}] [expr {$worst * 1e12}] $worst_name \
+  puts $log [format "port register balance: %d clock buffers made stronger, %d delay buffers, %d moves in %d rounds; worst offset %.1f ps (%s); mean %s" \
+    [dict size $resized] $buffers $moves [expr {min($round, 10)}] [expr {$worst * 1e12}] $worst_name \
     [join [dict values [dict map {corner time} $means {format "%s %.1f ps" $corner [expr {$time * 1e12}]}]] ", "]]
   close $log
   return [lmap net [dict keys $touched] {$block findNet $net}]
