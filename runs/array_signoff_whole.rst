@@ -226,3 +226,38 @@ After run 5, on the same build: ``--only levels`` passes (1 of 1) on the tile's 
 and with the array's views written by ``make handoff-views`` from this build and committed under
 ``release/views`` (written twice, the same bytes), ``--only rebuilt`` passes (4 of 4). Those three
 are separate runs, not a whole run, so they do not change run 5's verdict.
+
+Run 6
+-----
+
+``signoff run signoff/signal_array.toml --record`` on the build of commit e4d7b22 (the ECO stage's
+third run: port registers balanced against the mean of all registers, late ones moved up their
+clock path; array views with clock tree paths over every register; the pending list empty). It
+ran beside the clean checkout's ``make signoff`` on the machine's other cores, 3,622 s for DRC.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30; setup/func/SS 0.008008 ns, u_input.vector_id[1]$_DFF_P_/QN to
+                      g_row[3].u_broadcast.vec_class[0]$_DFF_P_/D; hold/func/FF 0.003836 ns,
+                      u_score_out.score_value[0]$_SDFF_PP0_/QN to u_status.drop_count[4]$_SDFFE_PP0P_/SI
+   FAIL  clocks       14 of 16; port_skew/func/SS/clk 0.035091 ns (at most 0.04715),
+                      u_cfg_bus.toggle_copy$_SDFF_PP0_/CLK at 0.5697, mean 0.5346; 0 of 131 over
+                      (TT 0.035643, FF 0.036526 ns, 0 over)
+                      slew/func/TT 78.504 ps (at most 60), u_score_out.score_valid$_SDFF_PP0_/CLK;
+                      15 of 1945 pins over (the same in shift)
+   PASS  ir           drop/VDD 0.86492 %, drop/VSS 1.013 % (at most 2.5)
+   PASS  power        74.83 mW on the run test=workload, func, SS
+   PASS  drc          3 of 3, 3622 s
+   PASS  lock, rebuilt, size, structure, design, crossings, equiv, grid, placement, coverage,
+         rtl, bench, electrical, parasitics, macros, routing, corners, gatesim, exceptions,
+         constrained, sdc, lvs, mutants, goals (latency 16 of 18, 353.48 M vectors/s)
+   SIGNOFF FAIL signal_array (not signed off): 29 passed; failed: clocks
+
+The port skew that failed run 5 is met at every corner, with 12 ps to spare, and the top's worst
+setup rose from +3.8 to +8.0 ps. The clocks check fails on something new: the clock slew at TT
+at 15 registers, the input registers and ``score_valid`` that the balance had moved from four leaf
+nets onto ``net7570``, the input net of those leaves, driven by one BUFx6f (``max_length7587``)
+through a wire about 45 um long. The balance had timed them on that net's old extracted
+parasitics with pins added, and so read their clock slew as 38 ps at SS where the routed net gives
+88 ps. The chains' last flops, moved onto the net of a BUFx10 (``wire7584``), came out at 57 ps at
+TT. The fix is in the ECO stage's fourth attempt (runs/array_eco_stage.rst).
