@@ -221,3 +221,80 @@ estimate. The final stage's own extraction reads +8.01 ps setup at SS and +0.33 
 that hold path starts at ``scan_en``, which the flow leaves free so that shift paths get hold
 repair, and which sign-off's functional mode holds at 0. The stage took 89 minutes beside
 another build on the machine's other cores.
+
+Fourth run on the third pass: stronger branches, fewer moves
+------------------------------------------------------------
+
+Sign-off's run 6 on the third run's build met the port skew (35.1 ps at SS) but failed the clock
+slew at TT (78.5 ps against 60 at 15 registers): the balance had moved twenty input registers
+and ``score_valid`` from four leaves onto their leaves' input net, ``net7570``, which one BUFx6f
+drives through about 45 um of wire. It had timed them on that net's old extracted parasitics with
+the pins added, which read 38 ps of clock slew at SS where the routed net gave 88 ps, and read the
+moved registers 12 to 15 ps earlier than they came out. A session on the same routed database
+showed that swapping that BUFx6f for a BUFx16f still leaves 70 ps at SS on that net with the
+registers on it, while swapping the branch's buffers alone (the leaf and the one above it, nets
+and wires unchanged) brings the input registers from 50.6 to 43.0 ps after the mean.
+
+So the balance (commit b1e592e) now first makes the leaf's driver and the driver above it
+BUFx16f for each port register more than 25 ps late (eight buffers here), reads the parasitics
+again, and only then moves a register that is still more than 45 ps late, onto a net whose
+driver is also a BUFx16f. Early registers get delay buffers as before, within 25 ps:
+
+.. code-block:: text
+
+   port register balance: 131 port registers, mean of 1836 registers slow 532.7 ps,
+     fast 318.6 ps, worst offset 89.7 ps, windows 25.0 ps early and 45.0 ps late
+   ... leaves 6, 7, 8, 13 and 38, 39, max_length7587 and wire7584 made BUFx16f_ASAP7_75t_SL
+   ... 16 moves: the u_cfg_bus registers onto net7567, each then 18.7 to 20.8 ps late
+   port register balance: 8 clock buffers made stronger, 28 delay buffers, 16 moves in 5 rounds;
+     worst offset 42.9 ps (u_score_out.score_valid$_SDFF_PP0_); mean slow 534.3 ps, fast 319.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Setup SS
+     - Hold SS
+     - Hold FF
+     - Slew misses
+     - Cells added
+   * - routed, extracted (before the stage)
+     - +10.94 ps
+     - -6.91 ps
+     - -44.29 ps
+     - 3
+     -
+   * - pass 1, repaired
+     - +9.22 ps
+     - +12.73 ps
+     - +8.01 ps
+     - 0
+     - 1,597 (28 of them clock delay buffers)
+   * - pass 1, routed (0 violations), extracted
+     - -2.06 ps
+     - +11.06 ps
+     - -9.16 ps
+     - 0
+     -
+   * - pass 2, repaired
+     - +10.92 ps
+     - +11.06 ps
+     - +8.00 ps
+     - 0
+     - 80
+   * - pass 2, routed (0 violations), extracted
+     - +9.38 ps
+     - +11.06 ps
+     - +5.30 ps
+     - 0
+     -
+
+Two passes, kept pass 2. Read again with the balance's procedures on the final database and its
+own extraction, without changes, the worst port register is 42.8 ps after the mean at SS
+(``score_valid``, with the input registers of the same leaves at 41.8 to 42.2 ps): these nets
+kept their wires, so the estimate held. The worst register clock slew at SS is 62.0 ps at the
+moved ``u_cfg_bus`` registers (61.3 ps in run 6's build with a BUFx10 there, which sign-off read as
+57.2 ps at TT), so the BUFx16f did not lower it: the wire from the driver to the farthest of them
+sets it. The final stage's own extraction reads +9.38 ps setup at SS and +1.05 ps hold at FF (the
+flow-only path from the free ``scan_en``). The stage took 90 minutes beside the clean checkout's
+build. Sign-off's run 7 judges it (array_signoff_whole.rst).
