@@ -164,3 +164,49 @@ copy into tile r3_c0, through six hold buffers, at the tile's derated check.
 
 The tile's worst paths are unchanged (its databases are the same): setup +5.152 ps and hold
 +0.432 ps in its run 5.
+
+Third pass, sign-off run 7 (ECO stage's fourth run)
+---------------------------------------------------
+
+Worst setup, func, SS (``timing/func/SS/setup.rpt``, clock network lines of the tree's buffers
+left out): +9.4 ps, the class read again, launched 0.564 ns after the clock edge (0.598 ns in run 5,
+when the ECO's balance gave the index registers' leaf four delay buffers; now two):
+
+.. code-block:: text
+
+   Startpoint: u_input.vector_id[1]$_DFF_P_ (clocked by clk)
+   Endpoint: g_row[3].u_broadcast.vec_class[0]$_DFF_P_ (clocked by clk)
+                    0.0130    0.0001    0.5643 ^ u_input.vector_id[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     2    1.7658    0.0354    0.0665    0.6308 ^ u_input.vector_id[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     9   20.5580    0.0428    0.0446    0.6754 ^ class_index_drive4950/Y (BUFx8_ASAP7_75t_L)
+    16   15.9585    0.0499    0.0506    0.7260 ^ class_fanout_41_buffer_l04937/Y (BUFx4_ASAP7_75t_SL)
+     3    6.1169    0.0579    0.0381    0.7641 v _09317_/Y (INVx1_ASAP7_75t_SL)
+     5    9.5735    0.0310    0.0444    0.8085 v load_slew9495/Y (BUFx4f_ASAP7_75t_L)
+     3    9.5638    0.0301    0.0405    0.8490 v load_slew9494/Y (BUFx4f_ASAP7_75t_L)
+    16   12.5639    0.0382    0.0591    0.9081 v class_fanout_39_buffer_l04887/Y (BUFx4_ASAP7_75t_L)
+         (seven AND/OR levels of the class table's read mux)
+     2   17.8766    0.0925    0.0565    1.2837 v _11572_/Y (OR2x2_ASAP7_75t_L)
+                    0.0583    0.0178    1.3576 v g_row[3].u_broadcast.vec_class[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     1    1.0414    0.0206    0.0297    1.3519 ^ g_row[3].u_broadcast.u_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+                    0.0140    0.0002    1.4071 ^ g_row[3].u_broadcast.vec_class[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                             -0.0280    1.3791   clock uncertainty
+                              0.0126    1.3918   clock reconvergence pessimism
+                             -0.0248    1.3670   library setup time
+                                        0.0094   slack (MET)
+
+Worst hold, func, FF (``timing/func/FF/hold.rpt``): +5.3 ps on the scan hop from the score
+register to the drop counter, through seven hold buffers:
+
+.. code-block:: text
+
+   Startpoint: u_score_out.score_value[0]$_SDFF_PP0_ (clocked by clk)
+   Endpoint: u_status.drop_count[4]$_SDFFE_PP0P_ (clocked by clk)
+                    0.0090    0.0014    0.2946 ^ u_score_out.score_value[0]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+     2    4.4332    0.0311    0.0366    0.3313 v u_score_out.score_value[0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+         (seven BUFx2 hold buffers, 0.3465 to 0.4079)
+                    0.0073    0.0004    0.4082 v u_status.drop_count[4]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_L)
+                    0.0119    0.0006    0.3960 ^ u_status.drop_count[4]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+                              0.0080    0.4040   clock uncertainty
+                             -0.0063    0.3977   clock reconvergence pessimism
+                              0.0052    0.4029   library hold time
+                                        0.0053   slack (MET)

@@ -1,13 +1,51 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` builds both levels to GDS, runs ``signoff run`` whole at each level and then
-the project's own checks (``make own-checks``). It was run this session in a fresh clone of
-the repository under ``/var/cache`` (its own ``build/`` folder, nothing copied in), on 8
+``make signoff`` builds both levels to GDS, writes the array's views, runs ``signoff run`` whole
+at each level and then the project's own checks (``make own-checks``).
+
+Third pass: one run at commit 604c63d
+-------------------------------------
+
+A fresh clone of the repository was made under ``/var/cache`` at commit 604c63d, with its own
+empty ``build/`` folder and nothing copied in, and ``make signoff`` was started there once, at
+the start of a session (2026-12-26 20:23:11 UTC), on 8 threads held to eight cores. It was not
+restarted or moved to another commit. The working tree's ECO stage changed during the run (the
+port-register balance, commits 9771b6f and later), so this run is the design before that change:
+its pending list still held the port skew row.
+
+The clone reproduces the working tree's earlier build byte for byte where the two share their
+inputs: the tile's ``final.def`` (sha256 161cdb46...), the top's ``8_route.odb`` (b4740e68...),
+and the top's ECO stage printed the same figures as the working tree's second ECO run.
+
+Results (excerpts of the run's output):
+
+.. code-block:: text
+
+   SIGNOFF PASS signal_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt,
+     levels, faults
+   OPEN  clocks       14 of 16 items passed (port skew of clk in func, under its pending row)
+   PASS  drc          3 of 3 items passed, 3148 s
+   SIGNOFF OPEN signal_array (not signed off): 29 passed; open: clocks; not applicable: lock,
+     frozen, antenna, faults
+OWNCHECKS
+
+``lock`` is not applicable in the clone, because the locked limits are compared from outside the
+repository and the clone has nothing there; the working tree's runs pass it. SIGNOFF OPEN exits
+0 but is not sign-off: the top's port skew was still over its limit in this build (53.7 ps at SS
+against 47.15 ps in the working tree's run 5 of the same databases). The run therefore does not
+sign the design off. The port skew is met in the working tree's later builds (runs 6 and 7 of the
+top's whole sign-off), and ``make signoff`` has to run again, once, at the commit that closes the
+top's last miss.
+
+Second pass: a rebuild with restarts
+------------------------------------
+
+It was run in an earlier session in a fresh clone of the repository under ``/var/cache`` (its own ``build/`` folder, nothing copied in), on 8
 threads, beside the working tree's own build of the same commits.
 
 How the run went
-----------------
+~~~~~~~~~~~~~~~~
 
 The clone was made at commit 7c57721 and ``make signoff`` started there. The top's placement
 and routing scripts changed several times while the clone was still building the tile, so the
@@ -26,7 +64,7 @@ This is therefore a rebuild from committed files in a clean clone, not one unint
 ``make signoff`` at a single commit.
 
 Results
--------
+~~~~~~~
 
 The tile's and the top's final DEF files of the clone are byte for byte those of the working
 tree's build (sha256 161cdb46... for the tile, ed6f0cbe... for the top), so the two builds
