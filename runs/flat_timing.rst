@@ -330,3 +330,44 @@ reaches the tiles with 13 to 48 ps of slew at FF) is within the ECO's 8 ps margi
 are unannotated, as before the clock load cells that drive nothing. The script writes its path
 reports to ``build/scan`` whatever scratch folder it is given; this run used ``build/scan_flat``
 for its netlists and logs, so that it could run beside the scan shift simulation.
+
+Third pass, ECO stage's fourth run (build of commit b1e592e)
+-----------------------------------------------------------
+
+``make flat-timing-final CHECK_SCRATCH=build/scan_run7`` on the final databases of the build that
+sign-off's run 7 judged, with run 7's extracted parasitics of the top and the tile's from its own
+sign-off (the tile's databases are unchanged). The path reports now go to the scratch folder given
+(commit 604c63d).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Setup, across a tile edge
+     - Hold
+     - Hold, across a tile edge
+   * - func, SS
+     - 5.2 ps
+     - 96.8 ps
+     - 11.1 ps
+     - 16.8 ps
+   * - func, FF
+     - 274.2 ps
+     - 274.2 ps
+     - 1.9 ps
+     - 1.9 ps
+   * - shift, SS
+     - 1,008.7 ps
+     - 1,008.7 ps
+     - 11.1 ps
+     - 16.8 ps
+   * - shift, FF
+     - 1,494.1 ps
+     - 1,494.1 ps
+     - 1.9 ps
+     - 1.9 ps
+
+FLAT TIMING PASS, with 1,685 drivers unannotated as before. Flat timing reads the top's worst
+setup 4.2 ps worse than sign-off's run 7 (+9.4 ps on the class read), and hold across the tiles'
+edges at FF is +1.9 ps.

@@ -226,3 +226,22 @@ stage) all 17 chains of the top and the tile's 4 pass again:
 The floorplan and target check on the same databases passes at both levels (the top: 1,945 scan
 flops each on one chain, chains of 118 or 119 of the top's flops and 109 in chain 16, SLVT 1.0% of
 16,263 cells, frozen outline, channels at most 9.99 um, west pins in order).
+
+Third pass, ECO stage's third run (build of commit e4d7b22)
+----------------------------------------------------------
+
+``make scan-shift`` on the final databases of the build that sign-off's run 6 judged, after the
+ECO's port-register balance had moved 35 registers' clock pins and added 28 clock delay buffers:
+
+.. code-block:: text
+
+   signal_tile: 4 chains, 585, 585, 585, 586, all pass
+   signal_array: 17 chains, 39401 flops in the netlist with 16 tiles
+     chains 0 to 11: 2455 or 2459, inverted; 12 to 15: 2454 or 2458; 16: 109, inverted; all pass
+   SCAN SHIFT PASS
+
+It was not run on the fourth run's build (b1e592e), whose ECO changed clock buffers, clock pins
+and repair cells but no scan connection. The floorplan and target check on that build passes at
+both levels (``make check-floorplan-final``: the top's 1,945 scan flops each on one chain, SLVT
+1.0% of 15,899 cells, frozen outline, channels at most 9.99 um, columns 3.834 um, west pins in
+order; the tile's 785 scripted registers within 1 um and FIXED).
