@@ -378,6 +378,51 @@ routing, and DRC is the detailed router's own count of violations.
      -
      -
      - make_signoff.rst
+   * - top, third pass, third ECO run (commit e4d7b22)
+     - GDS
+     - +8.01 ps
+     - 0
+     - +3.84 ps FF
+     - 0
+     - 0
+     -
+     - array_eco_stage.rst
+   * - top, whole sign-off, run 6
+     - check, failed
+     - +8.0 ps
+     -
+     - +3.8 ps
+     -
+     - DRC pass
+     - 2,224 um2 of the top's own cells
+     - array_signoff_whole.rst
+   * - top, third pass, fourth ECO run (commit b1e592e)
+     - GDS
+     - +9.38 ps
+     - 0
+     - +5.30 ps FF
+     - 0
+     - 0
+     -
+     - array_eco_stage.rst
+   * - top, whole sign-off, run 7
+     - check, failed
+     - +9.4 ps
+     -
+     - +5.3 ps
+     -
+     - DRC pass
+     - 2,227 um2 of the top's own cells
+     - array_signoff_whole.rst
+   * - make signoff in a clean clone at 604c63d, once
+     - check
+     -
+     -
+     -
+     -
+     - DRC pass
+     - tile SIGNOFF PASS, top SIGNOFF OPEN
+     - make_signoff.rst
 
 .. image:: signal_array_placed.png
    :width: 300

@@ -261,3 +261,37 @@ through a wire about 45 um long. The balance had timed them on that net's old ex
 parasitics with pins added, and so read their clock slew as 38 ps at SS where the routed net gives
 88 ps. The chains' last flops, moved onto the net of a BUFx10 (``wire7584``), came out at 57 ps at
 TT. The fix is in the ECO stage's fourth attempt (runs/array_eco_stage.rst).
+
+Run 7
+-----
+
+``signoff run signoff/signal_array.toml --record`` on the build of commit b1e592e (the ECO stage's
+fourth run: the late port registers' branch buffers made BUFx16f, sixteen chain-end flops moved
+up their clock path; views rebuilt and committed at e6f837d), with the pending list empty when it
+started. 3,604 s for DRC, beside the clean checkout's run.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30; setup/func/SS 0.009383 ns (u_input.vector_id[1] to
+                      g_row[3].u_broadcast.vec_class[0]); hold 0.005296 ns at FF
+   FAIL  clocks       14 of 16; port_skew/func/SS/clk 0.041012 ns (at most 0.04715),
+                      u_score_out.score_valid$_SDFF_PP0_/CLK at 0.5756, mean 0.5346, 0 of 131 over
+                      (TT 0.041733, FF 0.042797 ns, 0 over)
+                      slew/func/TT 60.145 ps (at most 60), u_cfg_bus.toggle_copy$_SDFF_PP0_/CLK;
+                      3 of 1945 pins over (the same in shift)
+   PASS  ir           drop/VDD 0.86476 %, drop/VSS 1.0148 % (at most 2.5)
+   PASS  power        74.88 mW on the run test=workload, func, SS
+   PASS  drc          3 of 3, 3604 s
+   PASS  lock, rebuilt, size, structure, design, equiv, placement, electrical, parasitics,
+         corners, grid, exceptions, constrained, sdc, crossings, bench, coverage, macros, rtl,
+         gatesim, routing, lvs, mutants, levels, goals
+   SIGNOFF FAIL signal_array (not signed off): 29 passed; failed: clocks
+
+Port skew, setup, hold and slew on the data pins pass at every corner. The one miss is the clock
+slew at TT at three of the sixteen ``u_cfg_bus`` flops that the balance moved onto ``net7567``,
+0.145 ps over: the BUFx16f that now drives that net did not lower the slew, which the wire to the
+farthest flops sets (62.0 ps at SS in the ECO stage's own extraction, 61.3 ps with the BUFx10 of
+run 6's build). The input registers, which this run's balance did not move, stay 41 to 43 ps
+after the mean (score_valid at 41.0 ps at SS). After the run, the miss was listed in the pending
+list, and ``--only clocks`` (its own output folder) reads the check as OPEN under that row. With
+``--record`` the run wrote the top's figures to runs/signoff.csv.

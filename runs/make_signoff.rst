@@ -28,11 +28,21 @@ Results (excerpts of the run's output):
    PASS  drc          3 of 3 items passed, 3148 s
    SIGNOFF OPEN signal_array (not signed off): 29 passed; open: clocks; not applicable: lock,
      frozen, antenna, faults
-OWNCHECKS
+   SCAN SHIFT PASS                  (4 tile chains, 17 top chains)
+   FLAT TIMING PASS                 (func setup +3.8 ps SS, hold +1.5 ps FF across a tile edge)
+   FOUR_STATE PASS
+   check_floorplan signal_tile: passed
+   check_floorplan signal_array: passed
+   ir drop: signal_tile 0.31%, signal_array 1.05%, sum 1.36% (limit 3.0%)
+   IR SUM PASS
+   make signoff: every step passed
+
+The run ended at 2026-12-27 01:40:01 UTC, 5 hours 17 minutes after its start, beside the working
+tree's own ECO and sign-off runs on the machine's other cores.
 
 ``lock`` is not applicable in the clone, because the locked limits are compared from outside the
-repository and the clone has nothing there; the working tree's runs pass it. SIGNOFF OPEN exits
-0 but is not sign-off: the top's port skew was still over its limit in this build (53.7 ps at SS
+repository and the clone has nothing there; the working tree's runs pass it. ``make signoff``
+printed "every step passed" because SIGNOFF OPEN exits 0, but OPEN is not sign-off: the top's port skew was still over its limit in this build (53.7 ps at SS
 against 47.15 ps in the working tree's run 5 of the same databases). The run therefore does not
 sign the design off. The port skew is met in the working tree's later builds (runs 6 and 7 of the
 top's whole sign-off), and ``make signoff`` has to run again, once, at the commit that closes the
