@@ -228,11 +228,15 @@ treat the array's clock pins as sinks with the mean as their insertion delay, wh
 delivering ``clk`` to the array about 549 ps (SS) and 345 ps (FF) before it reaches the decoder's
 and the trigger's registers. The balance has to hold at both corners.
 
-Take these figures rather than the views' own clock tree paths. The views carry
-``min_clock_tree_path`` and ``max_clock_tree_path`` of 231 and 424 ps for ``clk`` at SS (148 and
-295 ps at FF), which span only the tiles' clock pins. A tree balanced on them, or a timing run
-with ideal clocks, which takes them off the arcs, sees the array's ``clk`` registers 100 to 300 ps
-late. For ``axi_clk`` (530 and 552 ps at SS) the views agree with the layout.
+The views' ``min_clock_tree_path`` and ``max_clock_tree_path`` used to span only the tiles' clock
+pins. They now span every register that each clock reaches, the top's own registers and the
+tiles' flops behind their pins, without derates and without the port's driver, as the views'
+delay arcs are written. From the build of commit b1e592e (``make handoff-views``, the views
+committed under ``release/views``): ``clk`` 405.5 to 637.4 ps at SS, 306.6 to 500.4 ps at TT and
+248.6 to 425.3 ps at FF; ``axi_clk`` 539.1 to 561.4, 399.7 to 417.4 and 316.4 to 332.2 ps. The
+wide span of ``clk`` comes from the tiles: their ``clk`` pins are reached 257 to 450 ps after the
+port at SS, since the array's tree balances the tiles' flops on their mean rather than pin to
+pin. The table above is still the second pass's.
 
 Resets
 ------
