@@ -13,12 +13,12 @@ tile: one vector every 3 cycles and a latency of 16 cycles.
 **Status: the design is not signed off.** Both levels build from committed files, and a clean
 clone rebuilds them byte for byte (runs/make_signoff.rst). The tile passes its whole sign-off
 (SIGNOFF PASS, again in the clean checkout's `make signoff`). The top's last whole sign-off,
-run 7 on the build of commit b1e592e, fails one check by a hair: clock slew at TT is 60.145 ps
+run 7 on the build of commit b1e592e, fails one check, by 0.145 ps: clock slew at TT is 60.145 ps
 against 60 ps at 3 of 1,945 clock pins, the farthest of the scan chains' last flops that the ECO
 stage moved up their clock path to meet the port skew; this miss stands in `signoff/pending`.
 Every other check of run 7 passes, port skew, setup, hold, slew, DRC, LVS trace, equivalence,
 IR and the bench among them (runs/array_signoff_whole.rst, run 7). The one `make signoff` from a
-clean checkout (commit 604c63d, started at the beginning of the session and run once) predates
+clean checkout (commit 604c63d, run once, not restarted) predates
 the port-skew fix: its top ends SIGNOFF OPEN on the port skew that was then pending
 (runs/make_signoff.rst). Release 1.0 has not been made.
 
