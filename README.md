@@ -118,7 +118,8 @@ Tools: the `signoff` command (sign-off, version 1.6d), OpenROAD and OpenROAD-flo
 ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog and SBY with z3, as installed on
 the build machine. Only SIGNOFF PASS from `signoff` is sign-off.
 
-- Test command (CI runs it through `.ci/run`): `make check`. It checks the model against its
+- Test command (CI runs it through `.ci/run`): `make check`. `.ci/run` passed from a fresh clone
+  of commit 3172480 with an empty HOME in 1,222 s (held to 14 cores). It checks the model against its
   cases, runs `signoff run --only lock,design,bench,coverage` at both levels (90% of lines and
   branches) and the mutants at the top, the bench at 16 and 20 lanes and the saturation run, the
   four-state reset simulation, the tile's flow through global placement, early sign-off of both
