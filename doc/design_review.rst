@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Each fault below was shown with a failing
-case, and the specification carries the fix. A second reading of the plan later added D1 and D2. The
-last column names the bench run (``+test=...``) or flow run that covers the finding; runs/ records
-the outcome.
+case, and the specification carries the fix. A second reading of the plan later added D1 and D2, and
+the plan of release 1.1 (VECTOR_COUNT as an ECO of the top) got the same review, E1 to E4. The last
+column names the bench run (``+test=...``) or flow run that covers the finding; runs/ records the
+outcome.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +93,41 @@ the outcome.
      - medium
      - The window runs from the last accepted vector; dropped vectors don't restart it.
      - ``drops``: the 0, 3, 6, 9 case and a sustained burst at FOLD - 1 spacing
+   * - E1
+     - The released top is filled: its final stage puts FILLER and FILLERxp5 cells on every empty
+       site, so an ECO that may not remove a placed cell has no site for its 250 cells, and taking
+       filler out fails a ``[frozen]`` placement check that counts it. The plan's 25,000 um2 of free
+       strip rows was also wrong: the strips are about 13,900 um2 (25 by 354 um and 15 by 338 um).
+     - high
+     - The ECO stage takes filler out only next to each new cell, until one and a half times its
+       width is free, and fills the sites left over again. ``[frozen]`` excepts filler, with that
+       reason.
+     - the ECO's ``frozen`` (no start cell moved or removed but filler), ``placement``, ``routing``,
+       ``drc`` and ``lvs`` checks
+   * - E2
+     - Bit k of the counter first sets after 2^k accepted vectors: bit 24 after about 5e7 core cycles
+       at FOLD 3, the wrap after 1.3e10. No bench run gets there, so a lost carry into bit 24
+       survives every run.
+     - medium
+     - A separate test loads 0xFFFF_FFF0 into the counter after a core reset and reads across the
+       wrap, on the RTL and the netlists. An SBY proof shows that the counter adds one on
+       ``accept``, holds otherwise and wraps. The ``rtl`` check compares the ECO's netlist with the
+       patched RTL itself.
+     - ``make vector-count-wrap`` and ``vector-count-wrap-final``; ``make formal`` (and
+       ``formal-bad``, which must fail); the ECO configuration's ``rtl`` and ``mutants``
+   * - E3
+     - Routed databases are not committed, so the ECO starts from whatever the 1.0 scripts rebuild.
+       A change to a shared script (leaving out fill to make room, say) changes that rebuild, and a
+       ``[frozen]`` table compared with the same rebuild still passes.
+     - medium
+     - 1.0's RTL, bench and constraints are locked, and the ECO stage refuses a start database whose
+       content hash differs from the one recorded for release 1.0.
+     - ``signoff run --only lock`` for every configuration; the ECO stage refusing 1.0's unfilled
+       database (runs/ record of the ECO stage)
+   * - E4
+     - With no drops the count wraps after 2^32 vectors, 12.1 s at 353.5 M vectors/s, and
+       VECTOR_COUNT + DROP_COUNT then reads a few vectors against 4.3e9 presented.
+     - low
+     - The specification states the identity modulo 2^32 and says that software takes differences of
+       reads less than 12 s apart.
+     - the wrap test of E2

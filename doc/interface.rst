@@ -216,6 +216,10 @@ Addresses are byte addresses on 13 bits. Every register is a 32-bit word; ``s_ax
      - ``INFO``
      - read
      - LANES, FOLD and latency
+   * - 0x0108
+     - ``VECTOR_COUNT``
+     - read
+     - accepted vectors since the last core reset (release 1.1)
    * - 0x1000 + 0x100t + 4w, t = 0 to 15, w = 0 to 43
      - ``COEF<t>_<w>``
      - write
@@ -243,6 +247,13 @@ Any other address is unmapped.
 ``INFO``
     Bits 7:0 LANES, bits 15:8 FOLD, bits 23:16 the latency L, bits 31:24 read 0. At 27 lanes it reads
     0x0010_031B.
+
+``VECTOR_COUNT``
+    Bits 31:0: the number of vectors accepted since the end of the last core reset, modulo 2^32.
+    Release 1.1 adds it; in release 1.0 the address is unmapped. Only the core reset clears it. A
+    ``STATUS`` clear and an AXI reset leave it unchanged, and a write to it gets SLVERR and changes
+    nothing. A dropped vector is not counted, so a vector is counted either here or in
+    ``DROP_COUNT``, never in both.
 
 ``COEF<t>_<w>``
     Byte b (bits 8b + 7 to 8b) of word w is coefficient byte j = 4w + b of tile t, which is
@@ -275,10 +286,10 @@ AXI4-Lite responses
    * - write with ``s_axi_wstrb`` = 0 to a writable word
      - OKAY
      - none
-   * - read of ``CLASS<n>``, ``STATUS``, ``INFO``
+   * - read of ``CLASS<n>``, ``STATUS``, ``INFO``, ``VECTOR_COUNT``
      - OKAY
      - none
-   * - write to ``INFO``, read of ``COEF`` or ``WEIGHT``, any unmapped address, address bits 1:0
+   * - write to ``INFO`` or ``VECTOR_COUNT``, read of ``COEF`` or ``WEIGHT``, any unmapped address, address bits 1:0
        not 0
      - SLVERR
      - none; read data 0
@@ -351,6 +362,26 @@ instruments to it with a class table write.
 
 A drop decision for the vector sampled at *V* is made at edge *V + 1*.
 
+Vector count
+------------
+
+``VECTOR_COUNT`` counts a vector sampled at edge *V* at edge *V + 1*, the edge of its accept
+decision. A read whose AR handshake is at AXI edge *R* returns the count as it stands just before
+edge *R + 2*, so it includes every vector accepted at an edge up to and including *R* and none
+sampled at *R + 1* or later. For example, with vectors accepted at edges 100 and 104 after a core
+reset, where edges 100 and 104 are AXI edges, a read with *R* = 100 returns 1 and one with
+*R* = 104 returns 2.
+
+At any edge, a vector is either accepted or dropped, so a ``STATUS`` clear that takes effect at the
+same edge as an accept leaves the accept counted in ``VECTOR_COUNT``, and a drop decided at that
+edge is counted in ``DROP_COUNT`` after the clear. With no ``STATUS`` clear since the last core
+reset and ``DROP_COUNT`` below 0xFFFF, ``VECTOR_COUNT`` + ``DROP_COUNT`` equals the number of vectors
+presented since the end of that reset (sampled with ``feat_valid`` high at edge *U + 1* or later),
+modulo 2^32, where both are read after the last of those vectors has been decided.
+
+At 353.5 million vectors a second the count wraps every 12.1 s. Software takes the difference of
+two reads, modulo 2^32, less than 12 s apart.
+
 Resets
 ------
 
@@ -384,13 +415,16 @@ it at which ``rst_n`` is sampled high again.
   or earlier whose score is not out by edge *T* is discarded.
 - ``feat_valid`` is ignored at edges *T + 1* to *U*. The first vector that can be accepted is one
   sampled at edge *U + 1*, and it is always accepted. Ignored vectors are not counted as drops.
-- ``STATUS`` reads 0 after the reset.
+- ``STATUS`` reads 0 after the reset, and so does ``VECTOR_COUNT`` until the first vector accepted
+  after it.
 - Writes are accepted as usual, and a write accepted before or during a core reset lands exactly
   once, at the edge given above, because the configuration path and its targets are not reset by
   ``rst_n``. A ``STATUS`` clear during the core reset has no effect beyond the reset's own.
 - ``s_axi_arready`` is low after every AXI edge at which the core reset register was set before the
   edge, so no read is accepted while the slave sees the core in reset. A read accepted before that
-  returns ``STATUS`` as it stands just before *R + 2*, which may already be cleared.
+  returns ``STATUS`` or ``VECTOR_COUNT`` as it stands just before *R + 2*, which may already be
+  cleared. The first read accepted after the reset returns 0 from ``STATUS`` when no vector has
+  been dropped since, and from ``VECTOR_COUNT`` the vectors accepted up to its *R*.
 
 *AXI reset.* Let *X* be the first AXI edge at which ``axi_rst_n`` is sampled low and *Y* the first
 AXI edge after it at which it is sampled high again.
@@ -402,7 +436,8 @@ AXI edge after it at which it is sampled high again.
   above, even if its response is lost with the reset. A write with *W* = *X - 2* is discarded
   together with its response. A master that follows the AXI reset rule drives no VALID while
   ``axi_rst_n`` is low, so no handshake happens at *X* or later while the reset lasts.
-- An AXI reset itself writes nothing. The vector pipeline runs on through it unchanged.
+- An AXI reset itself writes nothing. The vector pipeline runs on through it unchanged, and
+  ``STATUS`` and ``VECTOR_COUNT`` go on counting.
 
 *Both resets* together act as each does alone.
 

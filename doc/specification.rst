@@ -356,7 +356,7 @@ flips a request toggle. The core domain compares the toggle with its own copy at
 The address, data and strobes reach the core domain one AXI cycle before the toggle flips and hold
 until the response, so the core never samples them while they change. Reads are served in the AXI
 domain: at the AXI edge after the AR handshake the read data register takes the class table word,
-``STATUS`` or ``INFO`` through a multiplexer. Both clocks are timed together, so these are ordinary
+``STATUS``, ``INFO`` or, from release 1.1, ``VECTOR_COUNT`` through a multiplexer. Both clocks are timed together, so these are ordinary
 synchronous paths of one core cycle.
 
 Clocks and resets
@@ -430,3 +430,23 @@ Supply comes from bumps over the array. VDD and VSS each have their own 50 um gr
 offset from each other by 25 um in both directions, with wide M8 and M9 straps under every pad. The
 static drop allowed at SS, 3% of the supply, is shared as 0.5% inside a tile and 2.5% from the bumps
 to the tile pins, since their drops add. The derivations are in :doc:`physical`.
+
+Releases
+--------
+
+Release 1.0 is the design described above, signed off and handed over. Release 1.1 adds one
+read-only register, ``VECTOR_COUNT`` at 0x0108, which counts the vectors accepted since the last
+core reset (:doc:`interface`, sections Address map and Vector count). Software can then tell a feed
+that has gone quiet from an array that has stopped: ``STATUS`` counts only the drops.
+
+The counter is a 32-bit register in the core domain beside ``STATUS``, reset by ``core_reset_q``
+alone and incremented on ``accept``. Its read joins ``STATUS``'s in the slave's read multiplexer, so
+it is the same synchronous one-cycle path into the ``axi_clk`` read data register. Nothing else
+changes: the tile, the ports, the pin order, the latency and the throughput stay as in 1.0.
+
+Release 1.1 is built as a functional ECO of the top on release 1.0's routed database. The RTL and
+testbench changes are patches in ``eco/``, applied to copies, so that 1.0's RTL, bench,
+constraints and scripts stay as they were and the make flow still rebuilds and signs off 1.0. The
+ECO stage adds the counter's scan flops, its incrementer and the wider read multiplexer in free sites
+of the south strip without moving any placed cell, and routes only the new and changed nets
+(:doc:`physical`, section ECO 1).
