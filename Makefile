@@ -8,11 +8,14 @@ include Makefile.flow
 include flow/checks.mk
 include flow/handoff.mk
 include formal/formal.mk
+include eco/eco1.mk
+include eco/checks.mk
+include eco/bench.mk
 
-.PHONY: check model-test bench mutants early bench-lanes four-state signoff-tile signoff-array
+.PHONY: check model-test bench mutants early bench-lanes four-state signoff-tile signoff-array eco-check
 
 # Continuous integration
-check: model-test bench mutants bench-lanes four-state flow-tile synth-array early check-floorplan-tile
+check: model-test bench mutants bench-lanes four-state flow-tile synth-array early check-floorplan-tile eco-check
 
 # Reference model against the hand-worked cases
 model-test:
@@ -23,13 +26,17 @@ model-test:
 	$(CHECK)/model/obj/model_tb | tee $(CHECK)/model/run.log | tail -3
 	test "$$(grep -v '^- ' $(CHECK)/model/run.log | tail -1)" = "MODEL PASS"
 
-# Bench on the RTL at both levels, with line and branch coverage (at least 90%)
-bench:
+# Bench on the RTL at both levels and on release 1.1's patched RTL, with line and branch
+# coverage (at least 90%)
+bench: eco-sources
 	$(SIGNOFF) run signoff/signal_array.toml --only lock,design,bench,coverage --out $(CHECK)/bench_array
 	$(SIGNOFF) run signoff/signal_tile.toml --only lock,design,bench,coverage --out $(CHECK)/bench_tile
+	$(SIGNOFF) run signoff/signal_array_eco1.toml --only lock,design,bench,coverage --out $(CHECK)/bench_array_eco1
 
-mutants:
-	$(SIGNOFF) run signoff/signal_array.toml --only mutants -j 8 --out $(CHECK)/mutants_array
+# Mutants of the top as release 1.1 patches it: 1.0's RTL and bench are locked, and its own
+# draw runs in its whole sign-off
+mutants: eco-sources
+	$(SIGNOFF) run signoff/signal_array_eco1.toml --only mutants -j 8 --out $(CHECK)/mutants_array_eco1
 
 # Workload at the other accepted lane counts, and the long DROP_COUNT saturation run
 bench-lanes:
@@ -41,6 +48,11 @@ bench-lanes:
 early: $(TILE)/5_place.odb $(ARRAY)/synth.v
 	$(SIGNOFF) run signoff/signal_tile.toml --early $(TILE)/5_place.odb --out $(CHECK)/early_tile
 	$(SIGNOFF) run signoff/signal_array.toml --early $(ARRAY)/synth.v --out $(CHECK)/early_array
+
+# Release 1.1 before layout: the counter's proof, the patched RTL's four-state simulation, the
+# wrap test on the patched RTL and its synthesized netlist, and early sign-off of that netlist
+eco-check: formal eco-four-state vector-count-wrap
+	$(SIGNOFF) run signoff/signal_array_eco1.toml --early $(ECO_FLOW)/synth.v --out $(CHECK)/early_array_eco1
 
 # No control output unknown after the resets, from an unknown start (Icarus)
 four-state:

@@ -1,19 +1,24 @@
 #!/bin/sh
 # Four-state reset simulation in Icarus: on the RTL, or on the synthesized netlists
 # Usage: scripts/four_state.sh [ARRAY_NETLIST [TILE_NETLIST]]
-# RTL_LIST names another RTL file list (default rtl/signal_array.f).
+# RTL_LIST names another RTL file list (default rtl/signal_array.f). SOURCE_ROOT names a folder
+# with a patched copy of rtl/ and tb/ (default the checkout), to which the relative paths in the
+# list and the default list itself refer. FOUR_STATE_DIR is the output folder (default build/four_state).
 set -eu
 
 array_netlist=${1:-}
 tile_netlist=${2:-build/flow/signal_tile/synth.v}
+root=${SOURCE_ROOT:-.}
+out=${FOUR_STATE_DIR:-build/four_state}
 
 if [ -z "$array_netlist" ]; then
-    dir=build/four_state/rtl
+    dir=$out/rtl
     rm -rf "$dir"
     mkdir -p "$dir"
-    sources="tb/cells/icg_cell.sv $(cat "${RTL_LIST:-rtl/signal_array.f}")"
+    list=${RTL_LIST:-$root/rtl/signal_array.f}
+    sources="$root/tb/cells/icg_cell.sv $(awk -v root="$root" 'NF { print ($1 ~ /^\// ? $1 : root "/" $1) }' "$list")"
 else
-    dir=build/four_state/netlist
+    dir=$out/netlist
     cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
     rm -rf "$dir"
     mkdir -p "$dir"
@@ -56,10 +61,15 @@ else
         }
     ' "$cells"/asap7sc7p5t_*_RVT_*.v > "$dir/cells_lvt.v"
 
+    # Routed netlists also hold filler and tap cells of all three Vt flavours. The kit has
+    # empty RVT modules for them, which get LVT and SLVT twins here.
+    sed -n 's/^module \([A-Za-z0-9]*\)_ASAP7_75t_R;$/module \1_ASAP7_75t_L;\nendmodule\nmodule \1_ASAP7_75t_SL;\nendmodule/p' \
+        "$cells/empty.v" > "$dir/cells_empty.v"
+
     sources="$array_netlist $tile_netlist $cells/asap7sc7p5t_AO_RVT_TT_201020.v \
         $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_OA_RVT_TT_201020.v \
         $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
-        $dir/cells_lvt.v"
+        $dir/cells_lvt.v $cells/empty.v $dir/cells_empty.v"
 fi
 
 # The kit models carry specify paths that Icarus does not support; it says so and ignores them.
