@@ -634,3 +634,58 @@ written the same way (``handoff_liberty.tcl``).
 
 Every scripted register stays at its site in the routed database (785 registers, largest offset
 0.000 um, all fixed, in ``final_bitslice.rpt``). The run records in ``runs/`` have the details.
+
+ECO 1: vector count
+-------------------
+
+Release 1.1 adds ``VECTOR_COUNT`` as a functional ECO of the routed top of release 1.0. Nothing of
+1.0 is rebuilt: the ECO stage reads 1.0's final database as make rebuilds it from the frozen
+scripts, and refuses it unless its SHA-256 equals the one recorded for the release
+(``eco/release_1_0.sha256``, checked by ``eco/check_start.sh``). The tile is not touched.
+
+Patch
+~~~~~
+
+No tool computes a functional patch, so ``eco/derive_patch.py`` derives it from two netlists: 1.0's
+final database and the patched RTL synthesized with 1.0's settings. Both are cut at their
+registers (matched by name), ports and tile pins, and simulated on the same 262,144 random input
+patterns, with some inputs biased towards 0 or 1 so that address decodes are reached. A register
+that only the patched netlist has, or whose D input differs, gets the fan-in cone of its D pin
+copied from the patched netlist. The copy stops at every net whose simulated value equals that of a
+net of the release, which is then used instead. ABC's combinational equivalence check (``cec``) then
+compares the patched release with the patched netlist at every register, port and tile pin. A
+register that it still finds different joins the changed ones, and a match that fails it is set
+aside, until the two are equivalent. Simulation alone misses changes that only a rare address
+reaches, so the proof, not the simulation, decides.
+
+The patch is 302 logic cells and 32 registers: the counter, its incrementer and reset, and the
+wider read multiplexer in front of the 32 read data registers and ``s_axi_rresp[1]``. A net of the
+release that feeds two or more pins of the patch feeds them through a buffer of its own (13 nets,
+among them the AXI reset register and the read decode), so that the release's paths on it gain one
+load. Without that, the AXI reset register's net took 32 more loads and a release path from it
+missed setup by 89 ps on estimates.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell goes to the mean place of the cells it is joined to, iterated for cells joined only to
+new ones. For each, the nearest run of abutting filler cells one and a half times its width is taken
+out, and detailed placement puts the new cells there with every cell of the release locked. The
+sites left over are filled again in the final stage with filler named ``ECO1_FILLER_*``, so filler
+is the only start cell that the ``[frozen]`` check sees removed.
+
+The 32 new registers are scan flops (``SDFHx1``, the twin that 1.0's scan stage swaps in). A new
+leaf buffer, the same BUFx12 as the leaf that clocks ``STATUS``, is fed from that leaf's own input
+net and drives only the new registers, so their clock arrives with ``STATUS``'s and no leaf of the
+release changes load. The new registers join ``STATUS``'s scan chain just before
+``drop_count[0]``, in a snake over their rows, with ``scan_en`` from the same leaf net. 32 more
+inverting stages keep the chain's polarity.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+Every net of the release is dont_touch during repair, so ``repair_design`` and ``repair_timing``
+size new cells and buffer new nets only. A cell of the release that the repair resizes would get
+its master back (none did). The wires of every new net and of every net whose pins changed are
+taken out and routed again, incrementally in global routing and then in detailed routing, which
+retries on DRT-1231 as the top's own ECO stage does. Extraction runs in a session of its own.
