@@ -11,6 +11,7 @@ include formal/formal.mk
 include eco/eco1.mk
 include eco/checks.mk
 include eco/bench.mk
+include eco/handoff.mk
 
 .PHONY: check model-test bench mutants early bench-lanes four-state signoff-tile signoff-array eco-check
 
@@ -69,31 +70,44 @@ signoff-array:
 	$(SIGNOFF) run signoff/signal_array.toml
 
 # Both levels to GDS, the sign-off command at each, then our own checks on the final
-# databases. Every step runs; the target fails if any of them fails, and a sign-off run
-# fails it unless it ends in SIGNOFF PASS (OPEN exits 0 but is not sign-off). Steps that share no
-# files run side by side, each into a log of its own that is printed when it ends: the
-# tile's sign-off beside the top's flow, and the scan shift simulation, the four-state
-# simulation and the floorplan check beside the top's sign-off. The array's views are
-# written before the top's sign-off, which compares them with the committed copies; flat
-# timing and the IR sum read both sign-off runs' outputs and come last.
+# databases; then release 1.1's ECO on the top's final database, its sign-off and its own
+# checks. Every step runs; the target fails if any of them fails, and a sign-off run fails it
+# unless it ends in SIGNOFF PASS (OPEN exits 0 but is not sign-off). Steps that share no files
+# run side by side, each into a log of its own that is printed when it ends: the tile's
+# sign-off beside the top's flow; the top's sign-off beside the ECO's build and 1.0's scan
+# shift, four-state and floorplan checks; the ECO's sign-off beside its own checks. Each top's
+# views are written before its sign-off, which compares them with the committed copies; flat
+# timing and the IR sums read the sign-off runs' outputs and come last.
 SIDE := build/signoff_side
 OWN_CHECKS := scan-shift flat-timing-final four-state check-floorplan-final ir-sum
+ECO_SIDE_CHECKS := eco-scan-shift eco-four-state eco-four-state-final eco-check-floorplan-final \
+  vector-count-wrap vector-count-wrap-final formal
 .PHONY: signoff own-checks flat-timing-final check-floorplan-final ir-sum $(OWN_CHECKS)
+
+define signoff_wait
+wait; cat $(SIDE)/$(1).log; test "$$(cat $(SIDE)/$(1).rc)" = 0 || status=1; \
+grep -q '^SIGNOFF PASS' $(SIDE)/$(1).log || status=1
+endef
 
 signoff: route-tile
 	@status=0; rm -rf $(SIDE); mkdir -p $(SIDE); \
 	( $(SIGNOFF) run signoff/signal_tile.toml > $(SIDE)/signoff_tile.log 2>&1; echo $$? > $(SIDE)/signoff_tile.rc ) & \
 	$(MAKE) --no-print-directory route-array || status=1; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
-	wait; cat $(SIDE)/signoff_tile.log; test "$$(cat $(SIDE)/signoff_tile.rc)" = 0 || status=1; \
-	grep -q '^SIGNOFF PASS' $(SIDE)/signoff_tile.log || status=1; \
+	$(call signoff_wait,signoff_tile); \
 	( $(SIGNOFF) run signoff/signal_array.toml > $(SIDE)/signoff_array.log 2>&1; echo $$? > $(SIDE)/signoff_array.rc ) & \
+	( $(MAKE) --no-print-directory eco-route eco-handoff-views > $(SIDE)/eco_build.log 2>&1; echo $$? > $(SIDE)/eco_build.rc ) & \
 	for target in scan-shift four-state check-floorplan-final; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
-	wait; cat $(SIDE)/signoff_array.log; test "$$(cat $(SIDE)/signoff_array.rc)" = 0 || status=1; \
-	grep -q '^SIGNOFF PASS' $(SIDE)/signoff_array.log || status=1; \
-	for target in flat-timing-final ir-sum; do \
+	$(call signoff_wait,signoff_array); \
+	cat $(SIDE)/eco_build.log; test "$$(cat $(SIDE)/eco_build.rc)" = 0 || status=1; \
+	( $(SIGNOFF) run signoff/signal_array_eco1.toml > $(SIDE)/signoff_array_eco1.log 2>&1; echo $$? > $(SIDE)/signoff_array_eco1.rc ) & \
+	for target in $(ECO_SIDE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
+	done; \
+	$(call signoff_wait,signoff_array_eco1); \
+	for target in flat-timing-final ir-sum eco-flat-timing-final eco-ir-sum; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: FAILED"; fi; \

@@ -30,6 +30,7 @@ def read_connectivity(path):
     cells = {}
     pins = defaultdict(list)
     ports = []
+    places = {}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -39,7 +40,9 @@ def read_connectivity(path):
                 pins[fields[1]].append((fields[2], fields[3], fields[4]))
             elif fields[0] == "port":
                 ports.append((fields[1], fields[2], fields[3]))
-    return cells, pins, ports
+            elif fields[0] == "at":
+                places[fields[1]] = (float(fields[2]), float(fields[3]))
+    return cells, pins, ports, places
 
 
 # Liberty functions
@@ -150,7 +153,8 @@ def evaluate(tree, values, mask):
 
 
 class Netlist:
-    def __init__(self, cells, pins, ports, library):
+    def __init__(self, cells, pins, ports, places, library):
+        self.places = places
         self.cells = cells
         self.pins = pins
         self.ports = ports
@@ -357,10 +361,29 @@ def sink_points(netlist):
 
 
 def derive(patched, released, added, changed, by_value, patched_value, banned, prefix):
-    """Cells copied from the patched netlist, with nets mapped onto released ones."""
+    """Cells copied from the patched netlist, with nets mapped onto released ones.
+
+    Of the released nets that carry a value, the one whose driver is nearest the register being
+    patched is used, so that the new cells' wires stay short.
+    """
     new_cells = []
     mapped = {}
     matched_nets = set()
+    near = [None]
+
+    def choose(value):
+        best = None
+        for rank, place, net in by_value.get(value, ()):
+            if net in banned:
+                continue
+            if near[0] is None or place is None:
+                distance = 0.0 if place is not None else 1e9
+            else:
+                distance = abs(place[0] - near[0][0]) + abs(place[1] - near[0][1])
+            key = (rank, distance, net)
+            if best is None or key < best[0]:
+                best = (key, net)
+        return best[1] if best else None
 
     def realize(net):
         stack = [net]
@@ -383,9 +406,10 @@ def derive(patched, released, added, changed, by_value, patched_value, banned, p
             value = patched_value(current)
             ones = value.bit_count()
             common = RARE <= ones <= PATTERNS - RARE
-            if common and value in by_value and by_value[value][1] not in banned:
-                mapped[current] = by_value[value][1]
-                matched_nets.add(mapped[current])
+            match = choose(value) if common else None
+            if match is not None:
+                mapped[current] = match
+                matched_nets.add(match)
                 stack.pop()
                 continue
             if key is not None:
@@ -410,11 +434,16 @@ def derive(patched, released, added, changed, by_value, patched_value, banned, p
             stack.pop()
         return mapped[net]
 
+    # The new registers are not placed yet; their cones take the place of STATUS's registers,
+    # beside which they go
+    status = [place for inst, place in released.places.items() if inst.startswith("u_status.")]
     reconnect = []
     for index, inst in enumerate(added):
+        near[0] = (sum(p[0] for p in status) / len(status), sum(p[1] for p in status) / len(status)) if status else None
         reconnect.append(("new", index, inst, patched.cells[inst], realize(patched.pin_map(inst)["D"])))
     for name in changed:
         inst = name[9:]
+        near[0] = released.places.get(inst)
         reconnect.append(("changed", 0, inst, "", realize(patched.pin_map(inst)["D"])))
 
     # Matches used in each register's cone
@@ -456,7 +485,7 @@ def apply_patch(released, library, new_cells, reconnect, prefix):
                           ("QN", "OUTPUT", f"{prefix}q_{index}")]
         else:
             pins[inst] = [(p, d, d_net if p == "D" else n) for p, d, n in pins[inst]]
-    return Netlist(cells, pins, released.ports, library)
+    return Netlist(cells, pins, released.ports, released.places, library)
 
 
 def main():
@@ -513,20 +542,15 @@ def main():
     say(f"registers added: {len(added)}")
     say(f"registers whose next state changes in simulation: {len(changed)}")
 
-    # Released nets by value; logic is preferred to buffers, and a buffer to an input port's own
-    # net, since every port keeps its single buffer.
-    by_value = {}
+    # Released nets by value, each with its driver's place. An input port's own net is used
+    # last, since every port keeps its single buffer.
+    by_value = defaultdict(list)
     for net in sorted(set(released.driver) | set(released.input_ports)):
         inst_pin = released.driver.get(net)
         if inst_pin is None:
-            rank = 2
-        elif released.kind(inst_pin[0]) == "gate":
-            continue
-        else:
-            rank = 1 if released.cells[inst_pin[0]].startswith("BUF") else 0
-        value = released_value(net)
-        if value not in by_value or rank < by_value[value][0]:
-            by_value[value] = (rank, net)
+            by_value[released_value(net)].append((1, None, net))
+        elif released.kind(inst_pin[0]) != "gate":
+            by_value[released_value(net)].append((0, released.places.get(inst_pin[0]), net))
 
     # Simulation can miss a change that only a rare input reaches, and can match a net by
     # chance. ABC's cec decides: a register that it finds different is added to the changed

@@ -86,7 +86,7 @@ $(ECO_FLOW)/patch.txt: $(ECO_FLOW)/patch.txt.hash | $(ECO_FLOW)/released.txt $(E
 
 # Placement, clock, scan, repair and routing of the patch, then fill and extraction
 $(ECO_FLOW)/1_eco.odb.hash: FORCE | $(ECO_FLOW)/patch.txt $(ECO_START)
-	@$(STAMP) $@ $(ECO_FLOW)/patch.txt $(ECO_START) $(ARRAY)/final.spef eco/eco1_stage.tcl \
+	@$(STAMP) $@ $(ECO_FLOW)/patch.txt $(ECO_START) $(ARRAY)/final.spef eco/eco1_stage.tcl eco/eco1_procs.tcl eco/eco1_pass2.tcl \
 	  flow/sdc/signal_array.func.sdc flow/scripts/reports.tcl $(COMMON_TCL) $(TILE_LIBS)
 $(ECO_FLOW)/1_eco.odb: $(ECO_FLOW)/1_eco.odb.hash | $(ECO_FLOW)/patch.txt $(ECO_START)
 	eco/check_start.sh $(ECO_START)

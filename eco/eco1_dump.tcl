@@ -2,6 +2,7 @@
 #   cell INSTANCE MASTER
 #   pin INSTANCE PIN DIRECTION NET
 #   port PORT DIRECTION NET
+#   at INSTANCE X Y (placed cells of a database, in um)
 # DB names a database; NETLIST a Verilog netlist, linked against the kit's and the tile's LEF.
 source flow/scripts/setup.tcl
 
@@ -25,6 +26,10 @@ foreach inst [$block getInsts] {
     continue
   }
   puts $out "cell [$inst getName] [$master getName]"
+  if {[$inst isPlaced]} {
+    lassign [$inst getLocation] x y
+    puts $out [format "at %s %.3f %.3f" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {

@@ -46,16 +46,14 @@ tee -quiet -append -file $summary {report_check_types -max_slew -max_capacitance
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $eco/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast > $eco/final_hold.rpt
 
-# The new registers' clock against STATUS's registers and the read data register
+# The new registers' clock against STATUS's registers and the read data registers: the
+# latest arrival (slow corner) and the earliest (fast corner) of the rising edge
 set out [open $eco/final_clock.rpt w]
-foreach corner {slow fast} {
-  foreach pattern {u_vector_count.vector_count* u_status.drop_count* u_axi_slave.s_axi_rdata*} {
-    set arrivals {}
-    foreach pin [get_pins -quiet $pattern/CLK] {
-      lappend arrivals [sta::pin_arrival $pin rise $corner max]
-    }
-    puts $out [format "corner %s %-32s %3d clock pins, arrival %.1f to %.1f ps" $corner $pattern \
-      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+foreach pattern {u_vector_count.vector_count* u_status.* u_axi_slave.s_axi_rdata*} {
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set arrivals [lmap pin [get_pins -quiet $pattern/CLK] {get_property $pin $property}]
+    puts $out [format "%-32s %3d clock pins, %s %.1f to %.1f ps" $pattern [llength $arrivals] $property \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
 }
 close $out

@@ -1,7 +1,7 @@
 # ECO 1 (vector count) on release 1.0's routed top: the derived patch in free sites, clocked from
 # a nearby branch and stitched into a clk chain, its nets repaired and routed, then extracted
 source flow/scripts/setup.tcl
-set eco build/flow/signal_array_eco1
+source eco/eco1_procs.tcl
 
 # Extraction drops the router's patches from the database in memory, so it runs in a session
 # of its own (ECO_PHASE=extract)
@@ -11,10 +11,6 @@ if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $::env(ECO_SPEF)
   exit
-}
-proc extract {db spef log} {
-  exec env LEVEL=signal_array ECO_PHASE=extract ECO_DB=$db ECO_SPEF=$spef \
-    openroad -no_init -exit eco/eco1_stage.tcl > $log 2>@1
 }
 
 set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "$build/final.odb"}]
@@ -30,29 +26,8 @@ set db [ord::get_db]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-proc read_parasitics {spef} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-set summary $eco/1_eco_summary.rpt
+set log_path $eco/1_eco.log
 file delete $summary
-proc note {text} {
-  global summary
-  set out [open $summary a]
-  puts $out $text
-  close $out
-}
-proc write_state {heading} {
-  note $heading
-  foreach corner {slow fast} {
-    note [format "  corner %s setup %.2f ps hold %.2f ps" $corner \
-      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-  }
-  note "  slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-}
-
 read_parasitics $build/final.spef
 write_state "release 1.0, flow extraction"
 
@@ -126,39 +101,35 @@ while {[gets $patch line] >= 0} {
 close $patch
 note "patch: [llength $new_insts] cells, [llength $new_registers] of them registers"
 
-# A released net that the patch reads at two or more pins feeds them through a buffer of its
-# own, so that the release's paths on that net gain one load and not many (the reset and
-# decode nets of the read data registers are among them).
-set is_new {}
-foreach inst $new_insts { dict set is_new $inst 1 }
-set isolated 0
-dict for {net flag} $touched {
-  if {[string match eco1_* [$net getName]]} continue
-  set new_loads {}
+# The counter's carry chain is the patch's longest path (a chain of ten OR gates from the lowest
+# register to the highest, 24 ps short of the period after routing in the third run), and the
+# repair cannot size the scan flop that starts it, so the counter's own logic is built from
+# SLVT cells from the start.
+set counter_cells {}
+set stack [lmap inst $new_registers {[$inst findITerm D] getNet}]
+while {[llength $stack]} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [dict exists $is_new [$iterm getInst]]} { lappend new_loads $iterm }
-  }
-  if {[llength $new_loads] < 2} continue
-  incr isolated
-  set buffer [add_cell eco1_fanout_$isolated BUFx4f_ASAP7_75t_L]
-  set branch [odb::dbNet_create $block eco1_fanout_net_$isolated]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  foreach iterm $new_loads {
-    $iterm disconnect
-    $iterm connect $branch
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [lsearch -exact $new_insts $inst] < 0 || [lsearch -exact $new_registers $inst] >= 0} continue
+    if {[dict exists $counter_cells $inst]} continue
+    dict set counter_cells $inst 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend stack [$input getNet] }
+    }
   }
 }
-note "fanout: $isolated released nets feed the patch through a buffer"
+dict for {inst flag} $counter_cells {
+  set slvt [$db findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$inst getMaster] getName]]]
+  if {$slvt ne "NULL"} { $inst swapMaster $slvt }
+}
+note "counter: [dict size $counter_cells] logic cells of the counter in SLVT"
 
 # Target places
 # A new cell goes to the mean place of the cells it is joined to: the driver of each released
 # net it reads, the released cells that read its output, and its new neighbours, which are
 # iterated towards their own means.
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set is_new {}
 foreach inst $new_insts { dict set is_new $inst 1 }
 set anchors {}
@@ -207,10 +178,45 @@ for {set round 0} {$round < 50} {incr round} {
   }
 }
 
+# A released net that the patch reads at two or more pins, or at one pin more than 10 um from its
+# driver, feeds the patch through a buffer of its own beside that driver. The release's paths on
+# the net then gain one short load (without it the AXI reset register's net took 32 loads and a
+# path from it missed setup by 89 ps), and the new wire is on a new net that the repair may
+# buffer.
+set isolated 0
+dict for {net flag} $touched {
+  if {[string match eco1_* [$net getName]]} continue
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$driver eq ""} continue
+  lassign [centre [$driver getInst]] dx dy
+  set new_loads {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $is_new [$iterm getInst]]} continue
+    lappend new_loads $iterm
+    lassign [dict get $place [$iterm getInst]] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > 10000} { set far 1 }
+  }
+  if {[llength $new_loads] < 2 && !$far} continue
+  incr isolated
+  set buffer [add_cell eco1_fanout_$isolated BUFx2_ASAP7_75t_L]
+  dict set place $buffer [list $dx $dy]
+  set branch [odb::dbNet_create $block eco1_fanout_net_$isolated]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+}
+note "fanout: $isolated released nets feed the patch through a buffer beside their driver"
+
 # Clock
 # The new registers get a leaf buffer of their own on the branch that drives STATUS's
-# registers, the same master as that branch's leaf buffer and fed from the same net, so that
-# their clock arrives with STATUS's and the release's leaves keep their loads.
+# registers, the same master as that branch's leaf buffer, fed from the same net and placed
+# beside it, so that their clock arrives with STATUS's and the branch net gains one short load.
+# At the new registers' mean place it lengthened that net and made the release's leaves on it
+# later (hold -10 ps at FF into configuration bus registers on STATUS's leaf, third run).
 set status_leaf {}
 foreach inst [$block getInsts] {
   if {[string match {u_status.drop_count*} [$inst getName]]} {
@@ -237,123 +243,78 @@ foreach inst $new_registers {
   set x [expr {$x + $px}]
   set y [expr {$y + $py}]
 }
-dict set place $clock_buffer [list [expr {$x / [llength $new_registers]}] [expr {$y / [llength $new_registers]}]]
+dict set place $clock_buffer [centre $leaf_buffer]
 note "clock: eco1_clkbuf ([[$leaf_buffer getMaster] getName]) beside [$leaf_buffer getName], fed from [[[$leaf_buffer findITerm [$mterm_in getName]] getNet] getName]"
 
 # Scan
 # The new registers join the chain at STATUS's register: the net that fed its SI feeds the
-# first new register, and the last one feeds it. The order is by place, a snake over the rows,
-# and scan_en comes from the same net as that register's.
-set chain [lsort -command {apply {{a b} {
-  global place
-  lassign [dict get $place $a] ax ay
-  lassign [dict get $place $b] bx by
-  set row_a [expr {int($ay / 270)}]
-  set row_b [expr {int($by / 270)}]
-  if {$row_a != $row_b} { return [expr {$row_a - $row_b}] }
-  return [expr {($row_a % 2 ? -1 : 1) * ($ax > $bx ? 1 : ($ax < $bx ? -1 : 0))}]
-}}} $new_registers]
+# first new register, and the last one feeds it. Each next register is the nearest one left,
+# starting from STATUS's, and scan_en reaches them through a buffer of their own from the net
+# that feeds STATUS's register.
+set chain {}
+set left $new_registers
+set here [centre $status_flop]
+while {[llength $left]} {
+  set best {}
+  foreach inst $left {
+    lassign [dict get $place $inst] x y
+    set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+  }
+  set inst [lindex $best 1]
+  lappend chain $inst
+  set here [dict get $place $inst]
+  set left [lsearch -all -inline -not -exact $left $inst]
+}
 set si [$status_flop findITerm SI]
 set feed [$si getNet]
 dict set touched $feed 1
 $si disconnect
 set scan_enable [[$status_flop findITerm SE] getNet]
 dict set touched $scan_enable 1
+set scan_buffer [add_cell eco1_scan_en BUFx4f_ASAP7_75t_L]
+set x 0
+set y 0
+foreach inst $new_registers {
+  lassign [dict get $place $inst] px py
+  set x [expr {$x + $px}]
+  set y [expr {$y + $py}]
+}
+dict set place $scan_buffer [list [expr {$x / [llength $new_registers]}] [expr {$y / [llength $new_registers]}]]
+[$scan_buffer findITerm A] connect $scan_enable
+set scan_branch [odb::dbNet_create $block eco1_scan_en]
+[$scan_buffer findITerm Y] connect $scan_branch
+# Each link from a new register's QN goes through a BUFx2, so that the new registers' own
+# clock spread cannot break hold in shift (-10 ps at FF on one link in the third run, which the
+# hold repair would not mend).
+set link 0
+set previous {}
+proc scan_link {from to_place} {
+  global block place link
+  incr link
+  set buffer [add_cell eco1_scan_$link BUFx2_ASAP7_75t_L]
+  lassign [dict get $place $from] fx fy
+  lassign $to_place tx ty
+  dict set place $buffer [list [expr {($fx + $tx) / 2}] [expr {($fy + $ty) / 2}]]
+  [$buffer findITerm A] connect [[$from findITerm QN] getNet]
+  set net [odb::dbNet_create $block eco1_scan_net_$link]
+  [$buffer findITerm Y] connect $net
+  return $net
+}
 foreach inst $chain {
+  if {$previous ne ""} { set feed [scan_link $previous [dict get $place $inst]] }
   [$inst findITerm SI] connect $feed
-  [$inst findITerm SE] connect $scan_enable
-  set feed [[$inst findITerm QN] getNet]
+  [$inst findITerm SE] connect $scan_branch
+  set previous $inst
 }
-$si connect $feed
-note "scan: [llength $chain] registers before [$status_flop getName], SE from [$scan_enable getName]"
+$si connect [scan_link $previous [centre $status_flop]]
+note "scan: [llength $chain] registers before [$status_flop getName], scan_en through eco1_scan_en from [$scan_enable getName]"
 
-# Filler out where the new cells go
-# For each new cell, the nearest run of abutting filler cells that is one and a half times its
-# width is taken out. Only those sites are opened, and detailed placement puts the new cells
-# into them.
-set row_height 270
-set bin_width 4000
-set fillers_by_row {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  lassign [$inst getLocation] fx fy
-  dict lappend fillers_by_row "[expr {$fy / $row_height}] [expr {$fx / $bin_width}]" $inst
-}
-set removed 0
-set removed_width 0
-proc open_sites {targets} {
-  global fillers_by_row row_height bin_width removed removed_width
-  dict for {inst target} $targets {
-    lassign $target tx ty
-    set width [[$inst getMaster] getWidth]
-    set row [expr {int($ty / $row_height)}]
-    set column [expr {int($tx / $bin_width)}]
-
-    # The nearest run of abutting filler cells in one row that is one and a half times as wide
-    # as the cell; the window grows while none is found, since a target over a tile has none
-    set run {}
-    for {set reach 1} {$reach <= 32 && ![llength $run]} {set reach [expr {$reach * 2}]} {
-      set candidates {}
-      for {set r [expr {$row - 2 * $reach}]} {$r <= $row + 2 * $reach} {incr r} {
-        set in_row {}
-        for {set c [expr {$column - $reach - 1}]} {$c <= $column + $reach + 1} {incr c} {
-          if {![dict exists $fillers_by_row "$r $c"]} continue
-          foreach filler [dict get $fillers_by_row "$r $c"] {
-            lassign [$filler getLocation] fx fy
-            lappend in_row [list $fx [expr {$fx + [[$filler getMaster] getWidth]}] $filler "$r $c" $fy]
-          }
-        }
-        set in_row [lsort -integer -index 0 $in_row]
-        set count [llength $in_row]
-        for {set i 0} {$i < $count} {incr i} {
-          set start [lindex $in_row $i 0]
-          set end [lindex $in_row $i 1]
-          set j $i
-          while {$end - $start < 1.5 * $width && $j + 1 < $count && [lindex $in_row [expr {$j + 1}] 0] == $end} {
-            incr j
-            set end [lindex $in_row $j 1]
-          }
-          if {$end - $start < 1.5 * $width} continue
-          set fy [lindex $in_row $i 4]
-          lappend candidates [list [expr {abs($start - $tx) + abs($fy - $ty)}] [lrange $in_row $i $j]]
-        }
-      }
-      if {[llength $candidates]} {
-        set run [lindex [lsort -integer -index 0 $candidates] 0 1]
-      }
-    }
-    if {![llength $run]} { error "ECO: no free run of filler near [$inst getName]" }
-    foreach entry $run {
-      lassign $entry fx end filler bin fy
-      set list [dict get $fillers_by_row $bin]
-      set position [lsearch -exact $list $filler]
-      dict set fillers_by_row $bin [lreplace $list $position $position]
-      incr removed
-      incr removed_width [expr {$end - $fx}]
-      odb::dbInst_destroy $filler
-    }
-    $inst setLocation [lindex $run 0 0] [lindex $run 0 4]
-    $inst setPlacementStatus PLACED
-  }
-}
+index_fillers
 set targets {}
 foreach inst $new_insts { dict set targets $inst [dict get $place $inst] }
 open_sites $targets
 
-# Legal places for the new cells, every cell of the release locked
-proc legalise {} {
-  global block before
-  set kept {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
-    }
-  }
-  detailed_placement
-  foreach inst $kept { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-}
 legalise
 set moved 0
 foreach inst $new_insts {
@@ -367,90 +328,34 @@ global_connect
 write_db $eco/1_eco_placed.odb
 if {[info exists ::env(ECO_STOP)]} { exit }
 
-# Repair of the new nets only
-# Every net of the release is dont_touch, so the repair buffers only new nets. A cell of the
-# release that it resizes gets its master back, because its site is fixed.
+# Pass 1: on estimates for the new nets, then every new net and every net whose pins changed
 read_parasitics $build/final.spef
 write_state "patched and placed, new nets estimated"
-set masters {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} { dict set masters [$inst getName] [[$inst getMaster] getName] }
-}
-foreach net [$block getNets] {
-  if {[dict exists $nets_before [$net getName]]} { $net setDoNotTouch 1 }
-}
-repair_design -max_wire_length 115
-repair_timing -setup -setup_margin 0 -max_utilization 90 -skip_buffer_removal
-repair_timing -hold -hold_margin 8 -max_utilization 90
-write_state "repaired, new nets estimated"
-foreach net [$block getNets] { $net setDoNotTouch 0 }
-set restored 0
-dict for {name master} $masters {
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst swapMaster [$db findMaster $master]
-    incr restored
-  }
-}
-note "repair: $restored cells of the release resized and given their masters back"
-write_state "repaired, release masters restored, new nets estimated"
-
-# Cells the repair added get sites the same way
-set targets {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] || [lsearch -exact $new_insts $inst] >= 0} continue
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  lappend new_insts $inst
-  dict set targets $inst [centre $inst]
-}
-note "repair: [dict size $targets] cells added"
-open_sites $targets
-legalise
-global_connect
+repair_new_nets 8
+write_state "pass 1 repaired, new nets estimated"
 note [format "filler: %d cells taken out, %.2f um of row" $removed [expr {$removed_width / 1000.0}]]
-
-# Routing of the new nets and of every net whose pins changed
-set reroute [dict create]
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute $net 1 }
-  }
-}
+set reroute [nets_of $new_insts]
 dict for {net flag} $touched { dict set reroute $net 1 }
-dict for {net flag} $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file $eco/1_eco_congestion.rpt -allow_congestion
-note "routing: [dict size $reroute] nets routed again or for the first time"
-set out [open $eco/1_eco_nets.txt w]
-dict for {net flag} $reroute { puts $out [$net getName] }
-close $out
+route_nets $reroute 1
+write_db $eco/1_eco_pass1.odb
+extract $eco/1_eco_pass1.odb $eco/1_eco_pass1.spef $eco/1_eco_pass1_extract.log
+read_parasitics $eco/1_eco_pass1.spef
+write_state "pass 1 routed, extracted"
 
-# On a routed database the router can stop with DRT-1231 (a pin without access point) on a
-# net that the ECO did not touch; that net's wires are taken out too and the router runs
-# again, at most three times. The pins are read from this stage's log.
-set log_path $eco/1_eco.log
-for {set attempt 1} {1} {incr attempt} {
-  set start [expr {[file exists $log_path] ? [file size $log_path] : 0}]
-  if {![catch {detailed_route -output_drc $eco/1_eco_drc.rpt -verbose 1} message]} break
-  set log [open $log_path]
-  seek $log $start
-  set text [read $log]
-  close $log
-  set pins [lsort -unique [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
-  if {$attempt >= 3 || ![llength $pins]} { error "detailed routing failed: $message" }
-  foreach pin $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  note "router attempt $attempt stopped on DRT-1231 at [llength $pins] pins; their nets' wires taken out"
+# Pass 2, if the extraction shows a miss, in a session of its own (eco1_pass2.tcl): the global
+# router's data of this session no longer matches the routed nets, and the repair stops on it
+# (RSZ-0074). It needs the names of the release's cells and nets.
+set kept pass1
+set setup [expr {min([sta::worst_slack -max -corner slow], [sta::worst_slack -max -corner fast])}]
+set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+if {$setup < 0 || $hold < 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  set out [open $eco/1_eco_release_names.txt w]
+  puts $out [dict keys $before]
+  puts $out [dict keys $nets_before]
+  close $out
+  exec env LEVEL=signal_array openroad -no_init -exit eco/eco1_pass2.tcl > $eco/1_eco_pass2.log 2>@1
+  set kept pass2
 }
-note "router violations [detailed_route_num_drvs]"
-write_db $eco/1_eco.odb
-
-extract $eco/1_eco.odb $eco/1_eco.spef $eco/1_eco_extract.log
-read_parasitics $eco/1_eco.spef
-write_state "patched, routed, extracted"
+file copy -force $eco/1_eco_$kept.odb $eco/1_eco.odb
+file copy -force $eco/1_eco_$kept.spef $eco/1_eco.spef
+note "database kept: 1_eco_$kept.odb"

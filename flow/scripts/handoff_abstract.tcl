@@ -1,7 +1,9 @@
 # Abstract of the routed array, and its supply metal on M8 and M9 for the LEF's supply pins
 set_thread_count 3
 set out $::env(OUT)
-read_db build/flow/signal_array/final.odb
+set database build/flow/signal_array/final.odb
+if {[info exists ::env(DB)]} { set database $::env(DB) }
+read_db $database
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 

@@ -12,6 +12,8 @@ set side $::env(SIDE)
 set corner $::env(CORNER)
 set tag [dict get {slow SS fast FF} $corner]
 set out $::env(OUT)
+set handoff build/handoff
+if {[info exists ::env(HANDOFF)]} { set handoff $::env(HANDOFF) }
 set platform $::env(FLOW_HOME)/platforms/asap7
 if {[info commands set_thread_count] ne ""} { set_thread_count 3 }
 
@@ -28,14 +30,14 @@ read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
 read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
 
 if {$side in {ideal propagated}} {
-  set lef build/handoff/lef/signal_array.lef
-  foreach path [list $lef build/handoff/lib/signal_array_$corner.lib] {
+  set lef $handoff/lef/signal_array.lef
+  foreach path [list $lef $handoff/lib/signal_array_$corner.lib] {
     if {![file readable $path]} { fail "cannot read $path" }
   }
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
   read_lef $lef
-  read_liberty build/handoff/lib/signal_array_$corner.lib
+  read_liberty $handoff/lib/signal_array_$corner.lib
 
   # Wrapper with the array's ports, from the LEF's pins
   set in [open $lef]
@@ -63,7 +65,7 @@ if {$side in {ideal propagated}} {
   link_design array_wrapper
 
   # The Liberty's pins and directions and the LEF's must match
-  set in [open build/handoff/lib/signal_array_$corner.lib]
+  set in [open $handoff/lib/signal_array_$corner.lib]
   set liberty [read $in]
   close $in
   set liberty_pins [lsort [lmap {- name direction} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction : (\w+);} $liberty] {
@@ -87,8 +89,8 @@ if {$side in {ideal propagated}} {
 }
 
 if {$side eq "flat"} {
-  set netlists [list build/handoff/verilog/signal_tile.v build/handoff/verilog/signal_array.v]
-  set parasitics [list build/handoff/spef/signal_tile.$tag.spef build/handoff/spef/signal_array.$tag.spef]
+  set netlists [list $handoff/verilog/signal_tile.v $handoff/verilog/signal_array.v]
+  set parasitics [list $handoff/spef/signal_tile.$tag.spef $handoff/spef/signal_array.$tag.spef]
   foreach path [concat $netlists $parasitics] {
     if {![file readable $path]} { fail "cannot read $path" }
   }

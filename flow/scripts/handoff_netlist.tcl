@@ -2,7 +2,9 @@
 set_thread_count 3
 set level $::env(LEVEL)
 set out $::env(OUT)
-read_db build/flow/$level/final.odb
+set database build/flow/$level/final.odb
+if {[info exists ::env(DB)]} { set database $::env(DB) }
+read_db $database
 set block [ord::get_db_block]
 
 # Physical-only masters: every pin a supply pin (fill, tap and decap cells)
