@@ -13,6 +13,21 @@ The array is built in ASAP7 and timed at SS (0.63 V, 100 C) for setup and at FF 
 array is placed as one macro, and the chip connects to it on the west and south edges and
 through bumps on its M9 straps.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register for software, ``VECTOR_COUNT`` at 0x0108 (:doc:`interface`,
+sections Address map and Vector count): the number of vectors accepted since the last core reset,
+modulo 2^32. A read is answered as a ``STATUS`` read is, and a write gets SLVERR. Nothing changes
+at the pins: the ports, their order, edges and layers, the outline, the supply pins and the port
+budgets are those of release 1.0, and the array's LEF is 1.0's byte for byte. The array's Liberty
+views are written again from the ECO's database (``release/views_1_1``), since the new cells and
+the rerouted nets sit inside the block. The tile is unchanged.
+
+``make eco-handoff`` writes release 1.1's hand-off into ``build/handoff_eco1``, with the same files
+as below; the array's GDS, netlists, parasitics, constraints and records come from the ECO's
+database and its sign-off run, and the tile's from release 1.0.
+
 What the chip team receives
 ---------------------------
 

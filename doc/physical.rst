@@ -659,11 +659,9 @@ aside, until the two are equivalent. Simulation alone misses changes that only a
 reaches, so the proof, not the simulation, decides.
 
 The patch is 302 logic cells and 32 registers: the counter, its incrementer and reset, and the
-wider read multiplexer in front of the 32 read data registers and ``s_axi_rresp[1]``. A net of the
-release that feeds two or more pins of the patch feeds them through a buffer of its own (13 nets,
-among them the AXI reset register and the read decode), so that the release's paths on it gain one
-load. Without that, the AXI reset register's net took 32 more loads and a release path from it
-missed setup by 89 ps on estimates.
+wider read multiplexer in front of the 32 read data registers and ``s_axi_rresp[1]``. Of the
+released nets that carry a value the patch needs, the one whose driver is nearest the register
+being patched is used.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -674,18 +672,36 @@ out, and detailed placement puts the new cells there with every cell of the rele
 sites left over are filled again in the final stage with filler named ``ECO1_FILLER_*``, so filler
 is the only start cell that the ``[frozen]`` check sees removed.
 
+A net of the release that the patch reads at two or more pins, or at one pin more than 10 um from
+its driver, feeds the patch through a BUFx2 of its own placed beside that driver. The release's
+paths on the net then gain one short load, and the wire to the patch is a new net that the repair
+may buffer. The routed runs showed why: with the patch's pins on the release nets, an INVx1 on a
+configuration bus path drove 20 fF at 191 ps of slew and the path missed setup by 149 ps
+(runs/eco1_stage.rst).
+
+The counter's own logic (96 cells) is built from SLVT cells: its carry chain, ten OR gates from the
+lowest register to the highest, came out 24 ps short of the period after routing in LVT, and the
+repair cannot size the scan flop that starts it.
+
 The 32 new registers are scan flops (``SDFHx1``, the twin that 1.0's scan stage swaps in). A new
-leaf buffer, the same BUFx12 as the leaf that clocks ``STATUS``, is fed from that leaf's own input
-net and drives only the new registers, so their clock arrives with ``STATUS``'s and no leaf of the
-release changes load. The new registers join ``STATUS``'s scan chain just before
-``drop_count[0]``, in a snake over their rows, with ``scan_en`` from the same leaf net. 32 more
-inverting stages keep the chain's polarity.
+leaf buffer, the same BUFx12 as the leaf that clocks ``STATUS``, is placed beside that leaf, fed
+from its input net, and drives only the new registers, so their clock arrives with ``STATUS``'s
+and the branch net gains one short load. Placed at the new registers' mean place it lengthened the
+branch net, and the release's registers on the sibling leaf saw hold at FF fall to -10 ps. The new
+registers join ``STATUS``'s scan chain just before ``drop_count[0]``, each next register the
+nearest one left, with ``scan_en`` through a buffer of their own and a BUFx2 on each link from a
+new register, so that their own clock spread cannot break hold in shift. 32 more inverting stages
+keep the chain's polarity.
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
 Every net of the release is dont_touch during repair, so ``repair_design`` and ``repair_timing``
 size new cells and buffer new nets only. A cell of the release that the repair resizes would get
-its master back (none did). The wires of every new net and of every net whose pins changed are
-taken out and routed again, incrementally in global routing and then in detailed routing, which
-retries on DRT-1231 as the top's own ECO stage does. Extraction runs in a session of its own.
+its master back. The hold repair stops at the first endpoint that it cannot mend, so release
+endpoints under the hold margin are set aside for it, in its session only. The wires of every new
+net and of every net whose pins changed are taken out and routed again, incrementally in global
+routing and then in detailed routing, which retries on DRT-1231 as the top's own ECO stage does.
+Extraction runs in a session of its own. If the extracted timing misses, a second pass repairs
+the new nets on that extraction, in a session of its own, and routes the nets whose cells it
+added, resized or moved.

@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 
 select -type Inst -name eco1_* -highlight 0
 select -type Inst -name u_vector_count.* -highlight 1
-gui::set_display_controls "Misc/Fill cells" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/*" visible false
 
 # The offscreen viewer has no window size, so the area and scale are given.
 set die [$block getDieArea]
@@ -27,4 +28,5 @@ foreach inst [$block getInsts] {
 set area [list [expr {max(0, [tcl::mathfunc::min {*}$xs] - 5)}] [expr {max(0, [tcl::mathfunc::min {*}$ys] - 5)}] \
   [expr {[tcl::mathfunc::max {*}$xs] + 5}] [expr {[tcl::mathfunc::max {*}$ys] + 5}]]
 puts "ECO cells lie in [join $area { }] um"
-save_image -area $area -resolution [expr {([lindex $area 2] - [lindex $area 0]) / 800.0}] [file normalize $eco/layout_eco_cells.png]
+set span [expr {max([lindex $area 2] - [lindex $area 0], [lindex $area 3] - [lindex $area 1])}]
+save_image -area $area -resolution [expr {$span / 700.0}] [file normalize $eco/layout_eco_cells.png]

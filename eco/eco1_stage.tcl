@@ -163,8 +163,28 @@ dict for {inst points} $anchors {
 }
 set place {}
 foreach inst $new_insts { dict set place $inst [list [expr {$all_x / $count}] [expr {$all_y / $count}]] }
+
+# The new registers are held at STATUS's registers, so that the leaf buffer beside STATUS's leaf
+# reaches them over a short net. Left to their neighbours' mean, they sat 30 um from it and their
+# clock pins saw 84 ps of slew at TT against the 60 ps limit (sign-off of the sixth run).
+set status_x 0
+set status_y 0
+set status_count 0
+foreach inst [$block getInsts] {
+  if {![string match {u_status.*} [$inst getName]]} continue
+  lassign [centre $inst] x y
+  set status_x [expr {$status_x + $x}]
+  set status_y [expr {$status_y + $y}]
+  incr status_count
+}
+set held {}
+foreach inst $new_registers {
+  dict set place $inst [list [expr {$status_x / $status_count}] [expr {$status_y / $status_count}]]
+  dict set held $inst 1
+}
 for {set round 0} {$round < 50} {incr round} {
   foreach inst $new_insts {
+    if {[dict exists $held $inst]} continue
     set points [dict get $anchors $inst]
     foreach other [dict get $neighbours $inst] { lappend points [dict get $place $other] }
     if {![llength $points]} continue
@@ -272,7 +292,7 @@ dict set touched $feed 1
 $si disconnect
 set scan_enable [[$status_flop findITerm SE] getNet]
 dict set touched $scan_enable 1
-set scan_buffer [add_cell eco1_scan_en BUFx4f_ASAP7_75t_L]
+set scan_buffer [add_cell eco1_scan_en_buffer BUFx4f_ASAP7_75t_L]
 set x 0
 set y 0
 foreach inst $new_registers {
@@ -284,31 +304,41 @@ dict set place $scan_buffer [list [expr {$x / [llength $new_registers]}] [expr {
 [$scan_buffer findITerm A] connect $scan_enable
 set scan_branch [odb::dbNet_create $block eco1_scan_en]
 [$scan_buffer findITerm Y] connect $scan_branch
-# Each link from a new register's QN goes through a BUFx2, so that the new registers' own
-# clock spread cannot break hold in shift (-10 ps at FF on one link in the third run, which the
-# hold repair would not mend).
+# Every link into, between and out of the new registers goes through a BUFx2 of its own, so that
+# the new leaf's later clock cannot break hold in shift and the release's scan net into the
+# first new register gains no load that the repair cannot mend (-10 ps at FF on that link in the
+# third and fifth runs). Instance and net names differ, since a SPEF node of a net named as an
+# instance is read as that instance's pin.
 set link 0
 set previous {}
-proc scan_link {from to_place} {
+proc scan_link {source from_place to_place} {
   global block place link
   incr link
   set buffer [add_cell eco1_scan_$link BUFx2_ASAP7_75t_L]
-  lassign [dict get $place $from] fx fy
+  lassign $from_place fx fy
   lassign $to_place tx ty
   dict set place $buffer [list [expr {($fx + $tx) / 2}] [expr {($fy + $ty) / 2}]]
-  [$buffer findITerm A] connect [[$from findITerm QN] getNet]
+  [$buffer findITerm A] connect $source
   set net [odb::dbNet_create $block eco1_scan_net_$link]
   [$buffer findITerm Y] connect $net
   return $net
 }
 foreach inst $chain {
-  if {$previous ne ""} { set feed [scan_link $previous [dict get $place $inst]] }
+  if {$previous ne ""} {
+    set feed [scan_link [[$previous findITerm QN] getNet] [dict get $place $previous] [dict get $place $inst]]
+  } else {
+    set feed [scan_link $feed [centre $status_flop] [dict get $place $inst]]
+  }
   [$inst findITerm SI] connect $feed
   [$inst findITerm SE] connect $scan_branch
   set previous $inst
 }
-$si connect [scan_link $previous [centre $status_flop]]
+$si connect [scan_link [[$previous findITerm QN] getNet] [dict get $place $previous] [centre $status_flop]]
 note "scan: [llength $chain] registers before [$status_flop getName], scan_en through eco1_scan_en from [$scan_enable getName]"
+
+foreach inst $new_insts {
+  if {[$block findNet [$inst getName]] ne "NULL"} { error "ECO: [$inst getName] names both a cell and a net" }
+}
 
 index_fillers
 set targets {}

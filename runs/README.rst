@@ -460,6 +460,34 @@ routing, and DRC is the detailed router's own count of violations.
      - tile and top SIGNOFF PASS, own checks pass
      - make_signoff.rst
 
+   * - ECO 1 stage, runs 1 to 5 (release 1.1)
+     - ECO route, failed
+     - -149.08 ps (run 2) to +5.39 ps (run 5)
+     -
+     - -40.50 ps (run 2) to -9.72 ps (run 5)
+     - 0
+     - 0
+     - each run's cause and fix in the record
+     - eco1_stage.rst
+   * - ECO 1 stage, run 6
+     - ECO route and final stage
+     - +3.21 ps
+     - 0
+     - +1.90 ps
+     - 0
+     - 0
+     - 531 cells added, 718 nets routed
+     - eco1_stage.rst
+   * - ECO 1 sign-off, run 1 (database of ECO run 6)
+     - check
+     - +3.2 ps
+     -
+     - +1.9 ps
+     -
+     - DRC pass
+     - SIGNOFF FAIL: clock slew at TT 83.8 ps on the 32 new registers, no record row
+     - eco1_signoff.rst
+
 .. image:: signal_array_placed.png
    :width: 300
 

@@ -91,11 +91,13 @@ Nothing is open in sign-off, and the pending list is empty. These weaknesses rem
 | `rtl/` | SystemVerilog RTL, one module per file; `signal_pkg.sv` holds `LANES` |
 | `model/`, `tests/` | bit-exact reference model and its hand-worked cases |
 | `tb/` | self-checking top-level testbench |
-| `formal/` | the SBY proof that mutant 91 of the seed-1 draw changes no output |
+| `formal/` | SBY proofs: mutant 91 of the seed-1 draw changes no output; the VECTOR_COUNT counter (release 1.1) |
+| `eco/` | release 1.1 as an ECO of the top: the RTL and bench patches, the patch derivation, the ECO stage, its make targets |
 | `flow/` | ORFS synthesis settings, SDC by level and mode, our openroad stages, hand-off targets |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's locked limits |
 | `scripts/` | the project's own checks and the hand-off writers |
-| `release/views/` | the array's LEF and Liberty as `make handoff-views` writes them (generated) |
+| `release/views/` | the array's LEF and Liberty of release 1.0 as `make handoff-views` writes them (generated) |
+| `release/views_1_1/` | the array's Liberty of release 1.1 as `make eco-handoff-views` writes it (generated); its LEF is 1.0's |
 | `runs/` | table of runs, records and layout pictures |
 
 ## Building and testing
@@ -125,6 +127,12 @@ the build machine. Only SIGNOFF PASS from `signoff` is sign-off.
 - Proof: `make formal` (and `formal-bad`, `formal-cover`) runs the SBY proof of the configuration
   hand-off with mutant 91.
 - Hand-off: `make handoff` writes the views, netlists, parasitics, constraints, pin order and
-  placement script into `build/handoff/` from the final databases and sign-off's outputs.
+  placement script into `build/handoff/` from the final databases and sign-off's outputs;
+  `make eco-handoff` does the same for release 1.1 into `build/handoff_eco1/`.
+- Release 1.1: `make eco-sources` applies the patches to copies in `build/eco1/`, `make eco-synth`
+  synthesizes the patched RTL, `make eco-patch` derives the patch against release 1.0's final
+  database, and `make eco-route` runs the ECO stage, the final stage and the GDS into
+  `build/flow/signal_array_eco1/`. `make eco-own-checks` runs our checks on it, and
+  `signoff run signoff/signal_array_eco1.toml` signs it off.
 
 `build/` is a scratch folder and is never committed.
