@@ -683,15 +683,19 @@ The counter's own logic (96 cells) is built from SLVT cells: its carry chain, te
 lowest register to the highest, came out 24 ps short of the period after routing in LVT, and the
 repair cannot size the scan flop that starts it.
 
-The 32 new registers are scan flops (``SDFHx1``, the twin that 1.0's scan stage swaps in). A new
-leaf buffer, the same BUFx12 as the leaf that clocks ``STATUS``, is placed beside that leaf, fed
+The 32 new registers are scan flops (``SDFHx1``, the twin that 1.0's scan stage swaps in), held at
+the place of ``STATUS``'s registers while the other new cells settle around them. A new leaf
+buffer, the same BUFx12 as the leaf that clocks ``STATUS``, is placed beside that leaf, fed
 from its input net, and drives only the new registers, so their clock arrives with ``STATUS``'s
 and the branch net gains one short load. Placed at the new registers' mean place it lengthened the
-branch net, and the release's registers on the sibling leaf saw hold at FF fall to -10 ps. The new
+branch net, and the release's registers on the sibling leaf saw hold at FF fall to -10 ps; left
+at their neighbours' mean place, 30 um from the buffer, the new registers saw 84 ps of clock
+slew at TT against the 60 ps limit. The new
 registers join ``STATUS``'s scan chain just before ``drop_count[0]``, each next register the
 nearest one left, with ``scan_en`` through a buffer of their own and a BUFx2 on each link from a
 new register, so that their own clock spread cannot break hold in shift. 32 more inverting stages
-keep the chain's polarity.
+keep the chain's polarity. The final stage writes the ECO's chain report, release 1.0's with the
+new registers in the order traced from the layout, for the scan shift simulation.
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~

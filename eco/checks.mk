@@ -14,6 +14,7 @@ eco-four-state-final:
 
 # The top's own checks on the ECO's final database, beside release 1.0's tile
 ECO_SCAN := build/scan_eco1
+ECO_FLAT := build/flat_eco1
 ECO_OWN_CHECKS := eco-scan-shift eco-four-state eco-four-state-final eco-check-floorplan-final \
   vector-count-wrap vector-count-wrap-final formal eco-flat-timing-final eco-ir-sum
 .PHONY: eco-scan-shift eco-check-floorplan-final eco-flat-timing-final eco-ir-sum eco-own-checks
@@ -29,7 +30,7 @@ eco-check-floorplan-final:
 eco-flat-timing-final:
 	$(MAKE) --no-print-directory flat-timing TILE_DB=$(TILE)/final.odb ARRAY_DB=$(ECO_FLOW)/final.odb \
 	  TILE_SPEF='build/signoff/signal_tile/parasitics/{tag}.spef' \
-	  ARRAY_SPEF='build/signoff/signal_array_eco1/parasitics/{tag}.spef' CHECK_SCRATCH=$(ECO_SCAN)
+	  ARRAY_SPEF='build/signoff/signal_array_eco1/parasitics/{tag}.spef' CHECK_SCRATCH=$(ECO_FLAT)
 
 eco-ir-sum:
 	python3 scripts/ir_sum.py --array build/signoff/signal_array_eco1/report.json

@@ -19,6 +19,60 @@ write_db $eco/final.odb
 write_def $eco/final.def
 write_verilog $eco/final.v
 
+# Chain report: release 1.0's with the new registers where the ECO stitched them. The chain is
+# traced back from the release register that the last new one feeds, through the link buffers,
+# to the release's scan net.
+set block [ord::get_db_block]
+proc scan_driver {inst} {
+  set net [[$inst findITerm SI] getNet]
+  while 1 {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set new_registers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_vector_count.*}]
+set next {}
+foreach inst [$block getInsts] {
+  if {[string match {u_vector_count.*} [$inst getName]] || [$inst findITerm SI] eq "NULL"} continue
+  set driver [scan_driver $inst]
+  if {$driver ne "" && [string match {u_vector_count.*} [$driver getName]]} { lappend next $inst }
+}
+if {[llength $next] != 1} { error "ECO chain report: [llength $next] release registers follow the new ones" }
+set order {}
+set driver [scan_driver $next]
+while {$driver ne "" && [string match {u_vector_count.*} [$driver getName]]} {
+  set order [linsert $order 0 [$driver getName]]
+  set driver [scan_driver $driver]
+}
+if {[llength $order] != [llength $new_registers]} {
+  error "ECO chain report: [llength $order] of [llength $new_registers] new registers on one run of the chain"
+}
+set lines [split [string trimright [read [open $build/scan_chains.txt]] "\n"] "\n"]
+set out [open $eco/scan_chains.txt w]
+set header -1
+set position -1
+for {set i 0} {$i < [llength $lines]} {incr i} {
+  if {[regexp {^chain \d+ length \d+} [lindex $lines $i]]} { set header $i }
+  if {[lindex [split [string trim [lindex $lines $i]] " "] 0] eq [$next getName]} {
+    set position $i
+    set chain_header $header
+  }
+}
+if {$position < 0} { error "ECO chain report: [$next getName] is not in the release's report" }
+for {set i 0} {$i < [llength $lines]} {incr i} {
+  set line [lindex $lines $i]
+  if {$i == $chain_header} {
+    regexp {^chain (\d+) length (\d+)} $line -> chain length
+    set line "chain $chain length [expr {$length + [llength $order]}]"
+  }
+  if {$i == $position} {
+    foreach name $order { puts $out "  $name SI QN" }
+  }
+  puts $out $line
+}
+close $out
+
 # Extracted timing, one SPEF read into each corner
 set flow_scan_free 1
 set ::clock_tree_built 1

@@ -478,6 +478,15 @@ routing, and DRC is the detailed router's own count of violations.
      - 0
      - 531 cells added, 718 nets routed
      - eco1_stage.rst
+   * - ECO 1 stage, run 7 (release 1.1)
+     - ECO route and final stage
+     - +4.99 ps
+     - 0
+     - 0.00 ps
+     - 0
+     - 0
+     - 540 cells added, 727 nets routed
+     - eco1_stage.rst
    * - ECO 1 sign-off, run 1 (database of ECO run 6)
      - check
      - +3.2 ps
@@ -486,6 +495,15 @@ routing, and DRC is the detailed router's own count of violations.
      -
      - DRC pass
      - SIGNOFF FAIL: clock slew at TT 83.8 ps on the 32 new registers, no record row
+     - eco1_signoff.rst
+   * - ECO 1 sign-off, run 2 (database of ECO run 7)
+     - check
+     - +5.0 ps
+     -
+     - +0.005 ps
+     -
+     - DRC pass
+     - SIGNOFF PASS, 31 checks
      - eco1_signoff.rst
 
 .. image:: signal_array_placed.png

@@ -113,11 +113,19 @@ Runs
    * - 6
      - pass 1 routed (718 nets, 0 router violations), extracted: setup +3.21 ps at SS, hold
        +1.90 ps at FF, no slew or capacitance violation; pass 2 not needed. The final stage,
-       with the constraints read afresh, gives the same figures.
+       with the constraints read afresh, gives the same figures. Sign-off run 1 on it: clock
+       slew 83.8 ps at TT on the 32 new registers' clock pins (runs/eco1_signoff.rst)
+     - the new registers sat at their neighbours' mean place, about 30 um from the new leaf
+       buffer beside ``STATUS``'s leaf
+     - the new registers held at ``STATUS``'s registers while the other new cells settle
+   * - 7
+     - pass 1 routed (727 nets, 0 router violations), extracted: setup +4.99 ps at SS, hold
+       0.00 ps at FF, no slew or capacitance violation; pass 2 not needed; the final stage gives
+       the same figures
      -
      - kept: this is release 1.1's database
 
-Run 6, the database of release 1.1
+Run 7, the database of release 1.1
 ----------------------------------
 
 From ``1_eco_summary.rpt`` and ``final_summary.rpt`` (the flow's own extraction, the same rules as
@@ -128,50 +136,57 @@ sign-off's)::
     fanout: 151 released nets feed the patch through a buffer beside their driver
     clock: eco1_clkbuf (BUFx12_ASAP7_75t_L) beside clkbuf_leaf_37_clk_regs, fed from net7567
     scan: 32 registers before u_status.drop_count\[0\]$_SDFFE_PP0P_, ...
-    placement: new cells at most 12.4 um from their targets
-    repair: 11 cells added
-    filler: 3026 cells taken out, 325.40 um of row
-    pass 1 routing: 718 nets routed again or for the first time
+    placement: new cells at most 12.0 um from their targets
+    repair: 20 cells added
+    filler: 3098 cells taken out, 333.23 um of row
+    pass 1 routing: 727 nets routed again or for the first time
     pass 1 router violations 0
-    corner slow setup 3.21 hold 6.45
-    corner fast setup 269.07 hold 1.90
+    corner slow setup 4.99 hold 9.76
+    corner fast setup 265.02 hold 0.00
 
 .. list-table:: Before and after, the flow's final stage
    :header-rows: 1
 
    * - Figure
      - Release 1.0
-     - Release 1.1
+     - Release 1.1 (run 7)
    * - setup at SS
      - +6.35 ps
-     - +3.21 ps
+     - +4.99 ps
    * - hold at FF
      - +0.88 ps
-     - +1.90 ps
+     - 0.00 ps
    * - hold at SS
      - +11.33 ps
-     - +6.45 ps
+     - +9.76 ps
    * - slew and capacitance violations
      - 0
      - 0
    * - cells but filler (``check_floorplan``)
      - 15,978
-     - 16,509
+     - 16,518
    * - SLVT share
      - 1.0%
      - 1.6%
 
-The new registers' clock pins are reached 677.0 to 683.5 ps after the ``clk`` port at SS (378.1 to
-383.5 ps at FF), ``STATUS``'s 634.5 to 656.4 ps (350.7 to 363.2 ps) and the read data registers'
-597.2 to 609.2 ps (307.7 to 317.0 ps), from ``final_clock.rpt`` (latest and earliest arrival of
-the rising edge, without the derates). The new leaf thus reaches its registers 21 to 49 ps after
-``STATUS``'s, which the counter's own paths do not see (one leaf) and the read path into the
-``axi_clk`` read data registers has over 200 ps to spare for.
+The new registers' clock pins are reached 665.8 to 672.7 ps after the ``clk`` port at SS (369.0 to
+374.9 ps at FF), ``STATUS``'s 636.2 to 659.1 ps (351.7 to 364.9 ps) and the read data registers'
+597.3 to 609.4 ps (307.7 to 316.7 ps), from ``final_clock.rpt`` (latest and earliest arrival of
+the rising edge, without the derates). The new leaf reaches its registers 7 to 36 ps after
+``STATUS``'s leaf reaches ``STATUS``'s; the counter's own paths stay on one leaf, and the read
+path into the ``axi_clk`` read data registers has about 200 ps to spare.
 
-``make eco-check-floorplan-final`` passes on this database: every flop a scan flop (1,977), every
-one on a chain, chain 6 now 151 long (119 before), SLVT 1.6% of 16,509 cells, pins and outline as
-frozen. The wrap test passes on its netlist (``make vector-count-wrap-final``: 91 reads, 0
-faults).
+In run 6 the same figures were setup +3.21 ps, hold +1.90 ps at FF and +6.45 ps at SS, with the
+new registers' clock 677.0 to 683.5 ps at SS.
+
+On run 7's database ``make eco-check-floorplan-final`` passes (every flop a scan flop, 1,977;
+every one on a chain, chain 6 now 151 long against 119; SLVT 1.6% of 16,518 cells; pins and
+outline as frozen), and so do ``make eco-scan-shift`` (17 chains, chain 6 2,487 long with the new
+registers), ``make vector-count-wrap-final`` (91 reads, 0 faults) and ``make eco-ir-sum`` (1.32%).
+The scan shift simulation reads the chain report beside the database; on run 6's database, with
+release 1.0's report still there, it failed (``6 2455 - - FAIL (pattern never comes out)``,
+``chains hold 36946 flops, the netlist has 39433``), which is why the final stage now writes the
+ECO's own.
 
 The layout pictures mark the new cells (green, the counter's registers yellow):
 ``runs/signal_array_eco1.png`` for the whole die and ``runs/signal_array_eco1_cells.png`` for the
@@ -195,14 +210,15 @@ The ECO's configuration sets its own targets as goals, from what the change need
      - the derived patch (302 logic cells and 32 registers), one buffer for each release net that
        the patch reads at two pins or far from its driver (151), the clock leaf and scan enable
        buffers (2), a buffer on each of the 33 scan links into, between and out of the new
-       registers, and up to 5% more for the repair (11 in run 6): 531 in run 6
+       registers, and up to 5% more for the repair (11 in run 6, 20 in run 7): 531 in run 6,
+       540 in run 7
    * - ``cells_moved``, ``cells_removed``, ``cells_resized``
      - 0
      - no cell of the release moves, goes or changes master; filler cells are not counted by the
-       check (3,026 taken out in run 6)
+       check (3,026 taken out in run 6, 3,098 in run 7)
    * - ``nets_rerouted``
      - at most 1,300
-     - the stage takes out and routes 718 nets, the new ones and those whose pins changed;
-       sign-off counts 1,231 nets whose wires differ from the release's. The difference was not
+     - the stage takes out and routes 718 nets (727 in run 7), the new ones and those whose pins
+       changed; sign-off counts 1,231 nets whose wires differ from the release's in run 6. The difference was not
        traced net by net; the detailed router rips up and reroutes neighbours to clear its
        violations (3,286 after its first iteration)

@@ -15,6 +15,22 @@ signal_array,synth_cells,7725
 signal_array,throughput_mvectors_per_s,353.482
 signal_array,timed_endpoints,13854
 signal_array,wire_length_um,426840
+signal_array_eco1,bench_cycles,11276
+signal_array_eco1,bench_cycles_per_vector,3
+signal_array_eco1,bench_latency_cycles,16
+signal_array_eco1,cell_area_um2,2288.52
+signal_array_eco1,core_area_um2,118181
+signal_array_eco1,die_area_um2,119671
+signal_array_eco1,excepted_endpoints,0
+signal_array_eco1,exceptions,1
+signal_array_eco1,hold_slack_ns,5e-06
+signal_array_eco1,period_ns,0.943
+signal_array_eco1,power_mw,74.964
+signal_array_eco1,setup_slack_ns,0.004986
+signal_array_eco1,synth_cells,8103
+signal_array_eco1,throughput_mvectors_per_s,353.482
+signal_array_eco1,timed_endpoints,14014
+signal_array_eco1,wire_length_um,444123
 signal_tile,bench_cycles,11270
 signal_tile,bench_cycles_per_vector,3
 signal_tile,bench_latency_cycles,16

@@ -146,7 +146,7 @@ def simulate(level, netlist, extra_netlists, chains, expected, scratch):
     return results
 
 
-def check_level(level, netlist, extra_netlists, tile_lengths, scratch):
+def check_level(level, netlist, extra_netlists, tile_lengths, scratch, report):
     chains = LEVELS[level]
     sim_netlist, flops, tiles = simulation_netlist(netlist, scratch, level)
     extra = []
@@ -155,7 +155,6 @@ def check_level(level, netlist, extra_netlists, tile_lengths, scratch):
         extra.append(path)
         flops += tiles * tile_flops
 
-    report = Path("build/flow") / level / "scan_chains.txt"
     if not report.exists():
         print(f"FAIL {level}: chain report {report} is missing")
         return False
@@ -209,19 +208,22 @@ def main():
         print(f"signal_tile: database {database}")
         tile_netlist = write_netlist("signal_tile", database, scratch)
 
-    passed = check_level("signal_tile", tile_netlist, [], {}, scratch)
+    passed = check_level("signal_tile", tile_netlist, [], {}, scratch,
+                         Path("build/flow/signal_tile/scan_chains.txt"))
 
     if "signal_array" in levels:
+        # The chain report lies beside the database: the flow's, or an ECO's own
+        database = args.array_db or default_database("signal_array")
+        report = Path(database).parent / "scan_chains.txt"
         array_netlist = args.array_netlist
         if not array_netlist:
-            database = args.array_db or default_database("signal_array")
             print(f"signal_array: database {database}")
             array_netlist = write_netlist("signal_array", database, scratch)
         tile_report = Path("build/flow/signal_tile/scan_chains.txt")
         if not tile_report.exists():
             raise SystemExit(f"FAIL signal_array: tile chain report {tile_report} is missing")
         tile_lengths = expected_lengths(tile_report, {})
-        array_passed = check_level("signal_array", array_netlist, [tile_netlist], tile_lengths, scratch)
+        array_passed = check_level("signal_array", array_netlist, [tile_netlist], tile_lengths, scratch, report)
         passed &= array_passed
 
     print("SCAN SHIFT PASS" if passed else "SCAN SHIFT FAIL")
