@@ -99,9 +99,10 @@ outcome.
        filler out fails a ``[frozen]`` placement check that counts it. The plan's 25,000 um2 of free
        strip rows was also wrong: the strips are about 13,900 um2 (25 by 354 um and 15 by 338 um).
      - high
-     - The ECO stage takes filler out only next to each new cell, until one and a half times its
-       width is free, and fills the sites left over again. ``[frozen]`` excepts filler, with that
-       reason.
+     - The ECO stage takes out only the run of filler next to each new cell that is one and a
+       half times its width, and fills the sites left over again. Sign-off's ``frozen`` check
+       counts no filler cell, so ``[frozen]`` needs no exception for it (one that matched nothing
+       failed the check).
      - the ECO's ``frozen`` (no start cell moved or removed but filler), ``placement``, ``routing``,
        ``drc`` and ``lvs`` checks
    * - E2

@@ -26,7 +26,9 @@ the rerouted nets sit inside the block. The tile is unchanged.
 
 ``make eco-handoff`` writes release 1.1's hand-off into ``build/handoff_eco1``, with the same files
 as below; the array's GDS, netlists, parasitics, constraints and records come from the ECO's
-database and its sign-off run, and the tile's from release 1.0.
+database and its sign-off run, and the tile's from release 1.0. The abstract check on the 1.1
+views gives, for every port group, a difference from flat timing within 0.9 ps of 1.0's, so the
+margins advised below for the output groups apply unchanged (*Release 1.1* in the run records).
 
 What the chip team receives
 ---------------------------

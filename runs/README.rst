@@ -505,6 +505,15 @@ routing, and DRC is the detailed router's own count of violations.
      - DRC pass
      - SIGNOFF PASS, 31 checks
      - eco1_signoff.rst
+   * - ECO 1 release run (database of ECO run 7)
+     - check
+     - +5.0 ps
+     -
+     - +0.005 ps
+     -
+     - DRC pass
+     - SIGNOFF PASS, 32 checks
+     - release_1_1.rst
 
 .. image:: signal_array_placed.png
    :width: 300

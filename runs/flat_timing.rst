@@ -411,3 +411,42 @@ FLAT TIMING PASS, with 1,685 drivers unannotated as before. Flat timing reads th
 setup 1.2 ps worse than sign-off's run 8 (+6.4 ps), and hold across the tiles' edges at FF is
 +2.2 ps. ``make ir-sum`` on the two release runs: tile 0.31%, top 1.01%, sum 1.32% against 3%,
 IR SUM PASS.
+
+Release 1.1
+-----------
+
+``make eco-flat-timing-final``: release 1.0's tile with its sign-off parasitics and the ECO's top
+(database of ECO run 7) with the ECO sign-off run 2's parasitics, in 9 min 32 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Setup across a tile edge
+     - Worst hold
+     - Hold across a tile edge
+   * - func, SS
+     - 5.0 ps
+     - 93.7 ps
+     - 9.8 ps
+     - 16.2 ps
+   * - func, FF
+     - 273.7 ps
+     - 273.7 ps
+     - 0.0 ps
+     - 2.3 ps
+   * - shift, SS
+     - 1,010.2 ps
+     - 1,010.2 ps
+     - 9.8 ps
+     - 16.2 ps
+   * - shift, FF
+     - 1,493.9 ps
+     - 1,493.9 ps
+     - 0.0 ps
+     - 2.3 ps
+
+FLAT TIMING PASS, with 1,718 drivers unannotated (1,685 in release 1.0; the tile's clock load
+cells as before, not traced again for the 33 more). The worst hold at FF is the release path into
+``stage_data[20]`` that sign-off reads at +0.005 ps.

@@ -17,8 +17,8 @@ Release 1.1's new cells are marked in runs/signal_array_eco1.png and runs/signal
 
 **Status.** Release 1.1 (the commit that carries this README) is signed off in the working
 tree: the ECO's sign-off run on the database of ECO run 7 ends SIGNOFF PASS with 31 checks
-(runs/eco1_signoff.rst, run 2), with every own check of the ECO's database passing as listed
-below. Its `make signoff` from a clean checkout, which now rebuilds and signs off release 1.0
+(runs/eco1_signoff.rst, run 2) and its release run (`--release`) with 32 (runs/release_1_1.rst),
+with every own check of the ECO's database passing as listed below. Its `make signoff` from a clean checkout, which now rebuilds and signs off release 1.0
 and then the ECO, has not been run yet: that is the one item of release 1.1 still open. The ECO
 was made on release 1.0's routed database as make rebuilds it (refused unless its SHA-256 is the
 release's), adds 540 cells without moving, removing or resizing any placed cell, keeps the pins,
@@ -62,7 +62,7 @@ The tile is release 1.0's and its figures are in the table of release 1.0 below.
 | Counter's upper bits and wrap | reached | wrap test passes on the patched RTL, its synthesized netlist and the final netlist; SBY proof (k-induction, smtbmc z3) passes and fails on a dropped carry | `make vector-count-wrap`, `vector-count-wrap-final`, `make formal` |
 | No control output unknown after reset | none | none, on the patched RTL and on the ECO's final netlist | `make eco-four-state`, `eco-four-state-final` |
 | Scan shift through every chain | every chain | pass: 17 top chains, chain 6 now 2,487 long with the 32 new registers | `make eco-scan-shift` |
-| Flat timing | no negative slack | not finished at this commit | `make eco-flat-timing-final` |
+| Flat timing | no negative slack | pass: func setup +5.0 ps at SS, hold 0.0 ps at FF (+2.3 ps across a tile edge); shift setup +1,010.2 ps | `make eco-flat-timing-final` |
 | `make signoff` from a clean checkout | SIGNOFF PASS at every level, own checks pass | not run yet | |
 
 ## Checks by configuration
@@ -189,8 +189,8 @@ ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog and SBY with z3
 the build machine. Only SIGNOFF PASS from `signoff` is sign-off.
 
 - Test command (CI runs it through `.ci/run`): `make check`. `.ci/run` passed from a fresh clone
-  of commit 3298a73 with an empty HOME in 1,007 s (16 min 47 s), at the lowest priority beside an
-  ECO run. It checks the model against its cases, runs `signoff run --only
+  of commit 13be7e6 with an empty HOME in 1,760 s at the lowest priority beside the ECO's release
+  run, and from one of 3298a73 in 1,007 s beside an ECO stage run (runs/release_1_1.rst). It checks the model against its cases, runs `signoff run --only
   lock,design,bench,coverage` at both levels and on release 1.1's configuration (90% of lines and
   branches), the mutants of release 1.1's top, the bench at 16 and 20 lanes and the saturation
   run, the four-state reset simulation on 1.0's and on the patched RTL, `make formal`, the wrap
