@@ -116,7 +116,7 @@ builds.
 ## Open items and weaknesses
 
 Release 1.1: `make signoff` from a clean checkout at its commit has not been run (about six
-hours with the ECO; it is the issue's condition of done). The pending list is empty. These
+hours with the ECO; it is what would confirm 1.1 from committed files alone). The pending list is empty. These
 weaknesses of release 1.1 remain:
 
 - Hold at FF has no margin: +0.005 ps at sign-off on `write_data[20]` to `stage_data[20]`, a
