@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the commit that adds this record (local tag ``release-1.1``): release 1.0 with
+Release 1.1 is the commit that carries the local tag ``release-1.1``: release 1.0 with
 ``VECTOR_COUNT`` added by ECO 1 on its routed top. Its database is ECO run 7
 (runs/eco1_stage.rst), signed off by the ECO's sign-off run 2 (runs/eco1_signoff.rst) in the
 working tree. The clean checkout's ``make signoff`` at this commit, which would confirm it from
