@@ -103,7 +103,45 @@ Run 2, on the database of ECO run 7
      - 1,231
      - 1,123
 
-Both worst paths are the release's. The hold path's capture register sits on ``STATUS``'s leaf,
-whose branch net now also feeds the new leaf buffer; it had +7.5 ps in release 1.0 and keeps
-+0.005 ps. The class read lost 1.4 ps of setup; which changed net costs it was not traced. The
-run wrote release 1.1's rows into ``runs/signoff.csv``, so the next run compares with them.
+Both worst paths are the release's. The run wrote release 1.1's rows into ``runs/signoff.csv``,
+so the next run compares with them.
+
+What the two worst paths lost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both paths were read again in release 1.0's run 8 and in the release run of 1.1, each on its own
+run's database, parasitics and Liberty, with every clock pin shown (``eco/trace_path.tcl``, a
+diagnostic that reads a finished sign-off run's folder; the 1.1 figures equal the run's
+reports). The hold path, ``write_data[20]`` to ``stage_data[20]`` at FF, had +9.78 ps in
+release 1.0 (run 8's worst hold, +7.5 ps, is another path) and has +0.005 ps in 1.1: its data
+arrives 0.45 ps later, its capture clock 10.14 ps later. Excerpt of the capture clock, 1.0 then
+1.1 (fanout, cap fF, slew ps, delay ps, time ps)::
+
+    1.0:  22  28.2215  19.3787  44.6062  373.7608 ^ wire7584/Y (BUFx16f_ASAP7_75t_SL)
+          10  10.8412  11.8653  29.9406  403.7014 ^ clkbuf_leaf_3_clk_regs/Y (BUFx12_ASAP7_75t_L)
+                       12.1161   0.9512  404.6526 ^ u_cfg_bus.stage_data[20]$_DFF_P_/CLK
+    1.1:  23  32.6277  20.1346  46.5935  376.2218 ^ wire7584/Y (BUFx16f_ASAP7_75t_SL)
+          10  11.2264  12.5758  37.5765  413.7983 ^ clkbuf_leaf_3_clk_regs/Y (BUFx12_ASAP7_75t_L)
+                       12.8467   0.9926  414.7909 ^ u_cfg_bus.stage_data[20]$_DFF_P_/CLK
+
+``wire7584`` drives ``net7567``, the branch net of ``clkbuf_leaf_3_clk_regs`` and of the new
+leaf buffer ``eco1_clkbuf``. The new pin adds 4.4 fF to the net (+2.0 ps at ``wire7584``), and
+because the stage takes out a changed net's wires and routes the whole net again, the net's new
+route reaches ``clkbuf_leaf_3_clk_regs`` by a longer wire: the leaf's stage (its input wire and
+its own delay) went from 29.9 to 37.6 ps. The other 0.5 ps come from the clock root (``clk``
+port net and ``wire7567``, below). The cost is the stage's whole-net reroute of a clock branch,
+not the new leaf's load alone; routing only a new branch onto the kept wires of ``net7567`` was
+not tried.
+
+The class read at SS (setup +6.4 ps in 1.0, +5.0 ps in 1.1) has the same cells on its path in
+both runs. Its launch clock is 2.3 ps later, its data 0.6 ps slower and its capture clock 1.3 ps
+later (1.5 ps with the pessimism removal):
+
+- 1.4 to 1.6 ps at the clock root, shared by launch and capture: the ``clk`` port net carries
+  5.61 fF against 5.38 and ``wire7567``'s net 5.73 fF against 5.40; both nets are release nets
+  whose wires the router changed beside the ECO's wires (below). Being shared, this costs the
+  path only the derates' difference on it.
+- 0.7 ps on the launch branch of ``clk_regs`` (``clkbuf_1_1_0``, ``clkbuf_1_1_1`` and
+  ``clkbuf_2_3__f``, loads up by 0.07 to 0.40 fF) and 0.6 ps of data at ``class_index_drive4950``
+  (20.56 to 21.05 fF). Those nets' own wires did not change; their extracted capacitance rose,
+  which points at new wires beside them (not checked wire by wire).

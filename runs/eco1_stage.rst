@@ -219,6 +219,39 @@ The ECO's configuration sets its own targets as goals, from what the change need
    * - ``nets_rerouted``
      - at most 1,300
      - the stage takes out and routes 718 nets (727 in run 7), the new ones and those whose pins
-       changed; sign-off counts 1,231 nets whose wires differ from the release's in run 6. The difference was not
-       traced net by net; the detailed router rips up and reroutes neighbours to clear its
-       violations (3,286 after its first iteration)
+       changed; sign-off counts 1,231 nets whose wires differ from the release's in run 6 and
+       1,123 in run 7; in run 7 the difference is the detailed router's reroute of release nets
+       beside the new wires (section "Nets with new wires" below)
+
+Nets with new wires
+-------------------
+
+``eco/trace_wires.py`` compares each net's routed segments and vias in release 1.0's final DEF
+and run 7's, and measures how far a release net's changed wiring lies from the nearest added
+cell or from a wire of a net that the stage routed (1 um grid, up to 20 um). Its output on the
+two final DEFs and run 7's list of routed nets (``1_eco_pass1_nets.txt``)::
+
+    cells added: 540
+    nets added: 540 (routed by the stage: 540)
+    release nets with changed wiring: 590
+      connections changed: 187 (routed by the stage: 187)
+      connections unchanged: 403 (routed by the stage: 0)
+    nets with new or changed wiring: 1130
+      unchanged connections, changed wire within  1 um of an added cell or routed wire: 341
+      unchanged connections, changed wire within  2 um of an added cell or routed wire: 348
+      unchanged connections, changed wire within  5 um of an added cell or routed wire: 366
+      unchanged connections, changed wire within 10 um of an added cell or routed wire: 378
+      unchanged connections, changed wire within 20 um of an added cell or routed wire: 380
+      farther than 20 um: 23, of them clock nets: 9
+
+The stage routed 727 nets: the 540 new ones and the 187 release nets whose pins changed. A further
+403 release nets kept their connections but got new wires, 348 of them within 2 um of an added
+cell or a routed wire: the detailed router moved neighbours out of the new wires' way, as it
+does on a routed database. 23 lie farther than 20 um from any of them (among them the
+``sum_clk`` and ``return_clk`` nets of the row adders and two row clock gates' outputs, with
+three to nine segments or vias changed each); why the router touched those was not established.
+This reading counts 1,130 nets with new or changed wiring; sign-off's ``nets_rerouted`` is
+1,123, and the seven between the two counts were not traced. Sign-off extracts and times the
+whole routed database, so every one of these nets is in its figures; what the reroute cost the
+two worst paths is in runs/eco1_signoff.rst (section "What the two worst paths lost").
+

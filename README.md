@@ -120,9 +120,13 @@ hours with the ECO; it is what would confirm 1.1 from committed files alone). Th
 weaknesses of release 1.1 remain:
 
 - Hold at FF has no margin: +0.005 ps at sign-off on `write_data[20]` to `stage_data[20]`, a
-  release path whose capture register hangs on the leaf beside the ECO's new leaf buffer; that
-  buffer loads the branch net that both leaves share, and the path had +7.5 ps in release 1.0's
-  run 8. Setup lost 1.4 ps on the class read (+5.0 ps against +6.4 ps).
+  release path that had +9.78 ps in release 1.0's run 8. Its capture clock comes 10.1 ps later:
+  the stage reroutes the whole branch net `net7567` once the new leaf buffer joins it, and the
+  new route reaches the path's leaf (`clkbuf_leaf_3_clk_regs`) by a longer wire (+7.6 ps),
+  with 2.0 ps more from the new pin's load. Setup lost 1.4 ps on the class read (+5.0 ps
+  against +6.4 ps): extra load on the clock root's nets and on three `clk_regs` branch nets and
+  one data net whose own wires did not change (runs/eco1_signoff.rst, "What the two worst paths
+  lost"). Routing only a new branch onto the kept wires of `net7567` was not tried.
 - 151 of the 540 cells added are buffers that keep the patch's loads off the release's nets, and
   33 sit on the new scan links; the design review's estimate was about 250 cells. The patch itself
   is 302 logic cells and 32 registers.
@@ -130,8 +134,10 @@ weaknesses of release 1.1 remain:
   for that repair; the final stage and sign-off time them all.
 - The patch derivation matches nets by simulation and lets ABC's `cec` decide; a register whose
   change only a rare input reaches is found by `cec` and not by simulation (read data bit 6).
-- Sign-off counts 1,123 nets with new wires where the stage routed 727; the difference was not
-  traced net by net.
+- Sign-off counts 1,123 nets with new wires where the stage routed 727. Traced on the final
+  DEFs (`eco/trace_wires.py`, runs/eco1_stage.rst): 403 release nets kept their connections but
+  were rerouted by the detailed router, 348 of them within 2 um of a new cell or wire; why it
+  touched 23 nets farther than 20 um from any (9 of them clock nets) was not established.
 - The wrap test deposits the counter through the kit model's internal node, so it depends on the
   kit's register models.
 - 1.0's own checks were not rerun after the backward-compatible changes to `scan_shift.py`
