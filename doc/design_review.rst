@@ -102,7 +102,7 @@ outcome.
      - The ECO stage takes out only the run of filler next to each new cell that is one and a
        half times its width, and fills the sites left over again. Sign-off's ``frozen`` check
        counts no filler cell, so ``[frozen]`` needs no exception for it (one that matched nothing
-       failed the check).
+       failed the check); the table's ``reason`` says so.
      - the ECO's ``frozen`` (no start cell moved or removed but filler), ``placement``, ``routing``,
        ``drc`` and ``lvs`` checks
    * - E2

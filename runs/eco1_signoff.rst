@@ -145,3 +145,17 @@ later (1.5 ps with the pessimism removal):
   ``clkbuf_2_3__f``, loads up by 0.07 to 0.40 fF) and 0.6 ps of data at ``class_index_drive4950``
   (20.56 to 21.05 fF). Those nets' own wires did not change; their extracted capacitance rose,
   which points at new wires beside them (not checked wire by wire).
+
+The ``[frozen]`` table's reason
+-------------------------------
+
+After the release commit, the ``[frozen]`` table gained a ``reason`` that says why it has no
+filler exception (the check counts no filler cell, and an exception that matches nothing fails).
+``signoff run signoff/signal_array_eco1.toml --only frozen`` with it, on the same build:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 71 s
+
+The release commit's sign-off runs and its clean ``make signoff`` ran without that line; no other
+key changed.
