@@ -74,8 +74,9 @@ signoff-array:
 # checks. Every step runs; the target fails if any of them fails, and a sign-off run fails it
 # unless it ends in SIGNOFF PASS (OPEN exits 0 but is not sign-off). Steps that share no files
 # run side by side, each into a log of its own that is printed when it ends: the tile's
-# sign-off beside the top's flow; the top's sign-off beside the ECO's build and 1.0's scan
-# shift, four-state and floorplan checks; the ECO's sign-off beside its own checks. Each top's
+# sign-off beside the top's flow; the top's sign-off beside the ECO's build (its RTL and bench
+# patches applied first, since its sign-off reads both) and 1.0's scan shift, four-state and
+# floorplan checks; the ECO's sign-off beside its own checks. Each top's
 # views are written before its sign-off, which compares them with the committed copies; flat
 # timing and the IR sums read the sign-off runs' outputs and come last.
 SIDE := build/signoff_side
@@ -96,7 +97,7 @@ signoff: route-tile
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	$(call signoff_wait,signoff_tile); \
 	( $(SIGNOFF) run signoff/signal_array.toml > $(SIDE)/signoff_array.log 2>&1; echo $$? > $(SIDE)/signoff_array.rc ) & \
-	( $(MAKE) --no-print-directory eco-route eco-handoff-views > $(SIDE)/eco_build.log 2>&1; echo $$? > $(SIDE)/eco_build.rc ) & \
+	( $(MAKE) --no-print-directory eco-sources eco-route eco-handoff-views > $(SIDE)/eco_build.log 2>&1; echo $$? > $(SIDE)/eco_build.rc ) & \
 	for target in scan-shift four-state check-floorplan-final; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
