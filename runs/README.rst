@@ -514,6 +514,25 @@ routing, and DRC is the detailed router's own count of violations.
      - DRC pass
      - SIGNOFF PASS, 32 checks
      - release_1_1.rst
+   * - make signoff in a clean clone at 5a96e22 (release 1.1 as first tagged)
+     - check, failed, stopped
+     - +5.0 ps (ECO)
+     -
+     - +0.005 ps (ECO)
+     -
+     - DRC pass
+     - tile and 1.0 top SIGNOFF PASS with their own checks; ECO SIGNOFF FAIL on nine checks
+       (bench patch never applied by the target); every database equal to the working tree's
+     - make_signoff.rst
+   * - make signoff in the same clone at 5295931 (release 1.1)
+     - check
+     - +5.0 ps (ECO)
+     -
+     - +0.005 ps (ECO)
+     -
+     - DRC pass
+     - tile, 1.0 top and ECO SIGNOFF PASS, every own check passes
+     - make_signoff.rst
 
 .. image:: signal_array_placed.png
    :width: 300

@@ -157,5 +157,5 @@ filler exception (the check counts no filler cell, and an exception that matches
 
    PASS  frozen       5 of 5 items passed, 71 s
 
-The release commit's sign-off runs and its clean ``make signoff`` ran without that line; no other
-key changed.
+Sign-off runs 1 and 2 and the release run ran without that line; the clean ``make signoff`` at
+the release commit (5295931, runs/make_signoff.rst) ran with it. No other key changed.

@@ -4,6 +4,159 @@ make signoff from a clean checkout
 ``make signoff`` builds both levels to GDS, writes the array's views, runs ``signoff run`` whole
 at each level and then the project's own checks (``make own-checks``).
 
+Release 1.1: a run at commit 5a96e22, then at commit 5295931 in the same checkout
+---------------------------------------------------------------------------------
+
+Since release 1.1, ``make signoff`` signs off release 1.0 at both levels with its own checks,
+then builds the ECO on 1.0's final database and signs it off with its own checks.
+
+First run, at 5a96e22 (tag ``release-1.1`` as first set)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone was made under ``/var/cache`` at commit 5a96e22, with its own empty ``build/``
+folder and nothing copied in, and ``make signoff`` was started there at the start of a session,
+at 2026-12-27 19:14:10 UTC, with nothing else running on the machine but single-thread timing
+diagnostics, one CI run and two sign-off runs of the ``frozen`` check alone in the working tree. Its steps, from the files' dates and the log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Outcome
+   * - tile flow to GDS and views
+     - 19:54
+     - ``final.def`` 161cdb46..., as release 1.0's
+   * - tile sign-off (beside the top's flow)
+     - about 20:05
+     - SIGNOFF PASS signal_tile: 27 passed
+   * - top flow to GDS (routed 20:37; the top's own closing ECO stage and final stage 21:36)
+     - 21:36
+     - ``final.odb`` 11a06833..., the hash recorded for release 1.0; ``final.def`` cbc3d89f...
+   * - 1.0 top sign-off, beside 1.0's scan shift, four-state and floorplan checks and the ECO's build
+     - 22:15
+     - SIGNOFF PASS signal_array: 30 passed (lock not applicable in the clone); SCAN SHIFT PASS,
+       FOUR_STATE PASS, check_floorplan passed at both levels
+   * - ECO build (start hash checked, patch derived, stage, final, GDS, views)
+     - 22:29
+     - ``patch.txt`` e12af496..., ``1_eco.odb`` 010377df..., ``final.odb`` 25bb3086...,
+       ``final.def`` 67927163...: each equal to the working tree's build of release 1.1
+   * - ECO sign-off, beside the ECO's own checks
+     - 22:55
+     - SIGNOFF FAIL signal_array_eco1: 22 passed; failed: design, bench, coverage, mutants,
+       gatesim, power, ir, goals, record
+   * - ECO's own checks
+     - stopped at 23:07:37
+     - scan shift on the ECO's database passed (17 chains); the four-state simulation of the
+       patched RTL was running when the run was stopped
+
+The ECO's sign-off failed because the patched bench was not there: ``the design's bench: there
+is no file build/eco1/tb/signal_array_tb.sv``. ``make signoff`` built the ECO from the patched
+RTL alone; the bench patch is applied by ``eco-sources``, which only ``make check``'s bench and
+mutants targets and the ECO's four-state target asked for, and the four-state target ran beside
+the sign-off, after its first checks had already read the missing file. Every check that the
+bench feeds failed with it (bench, coverage, mutants, gatesim, the activity for power and IR,
+the bench figures that goals and record read); every other check passed, with the working
+tree's figures: setup +4.986 ps, hold +0.005 ps, frozen with 540 cells added and 0 moved,
+removed or resized, 1,123 nets rerouted, DRC (1,462 s), LVS, clocks, rebuilt. In the working
+tree, ``build/eco1/tb`` had been written by ``make check`` before the ECO's sign-off runs, so
+they never met this.
+
+The run was stopped (its process group, started here) once the ECO's sign-off had failed,
+since the rest of it could no longer make it pass. Commit 5295931 makes the ECO's build step of
+``make signoff`` apply both patches first; it changes nothing else.
+
+Second run, at 5295931 in the same checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clone was moved to commit 5295931 (only ``Makefile`` differs from 5a96e22) and ``make
+signoff`` was started again at 2026-12-27 23:07:47 UTC, on the build that the first run had made
+from the empty folder. No stage's inputs changed, so make rebuilt no database; every sign-off run
+and own check ran again.
+
+Its steps, from the log and the files' dates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Outcome
+   * - stages of both levels and of the ECO
+     - at once
+     - up to date by their content stamps; no database was written again
+   * - views of the array for 1.0 and 1.1
+     - 23:19
+     - written again; sign-off's ``rebuilt`` compares them with the committed copies
+   * - tile sign-off
+     - 23:17
+     - SIGNOFF PASS signal_tile: 27 passed
+   * - 1.0 top sign-off, beside 1.0's scan shift, four-state and floorplan checks
+     - 23:43
+     - SIGNOFF PASS signal_array: 30 passed (setup +6.4 ps, hold +7.5 ps, DRC 1,593 s); SCAN
+       SHIFT PASS, FOUR_STATE PASS, check_floorplan passed at both levels
+   * - ECO sign-off, beside the ECO's own checks
+     - 00:19
+     - SIGNOFF PASS signal_array_eco1: 31 passed (setup +4.986 ps, hold +0.005 ps, clock slew
+       49.7 ps at TT, frozen: 540 cells added, 0 moved, removed or resized, 1,123 nets rerouted,
+       DRC 1,574 s); SCAN SHIFT PASS on the ECO's database (chain 6 151 flops), FOUR_STATE PASS
+       on the patched RTL and the ECO's final netlist, check_floorplan passed (SLVT 1.6% of
+       16,518 cells), VECTOR_COUNT_WRAP PASS on the patched RTL, its synthesized netlist and the
+       final netlist (91 reads, 0 faults each), both SBY proofs and the counter's covers pass
+   * - flat timing and IR sum of 1.0
+     - about 00:50
+     - FLAT TIMING PASS (func setup +5.2 ps at SS, hold +2.2 ps at FF across a tile edge; shift
+       setup +1,010.9 ps at SS); IR SUM PASS (0.31% + 1.01% = 1.32%)
+   * - flat timing and IR sum of the ECO
+     - 01:01
+     - FLAT TIMING PASS on the ECO's database (func setup +5.0 ps at SS, hold 0.0 ps at FF,
+       +2.3 ps across a tile edge; shift setup +1,010.2 ps at SS); IR SUM PASS (0.31% + 1.02% =
+       1.32%)
+
+The run ended at 2026-12-28 01:01:04 UTC, 1 hour 53 minutes after its start, with exit code 0. Its verdict
+lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS signal_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SCAN SHIFT PASS
+   FOUR_STATE PASS
+   check_floorplan signal_tile: passed
+   check_floorplan signal_array: passed
+   SIGNOFF PASS signal_array: 30 passed; not applicable: lock, frozen, antenna, faults
+   SCAN SHIFT PASS
+   FOUR_STATE PASS
+   FOUR_STATE PASS
+   check_floorplan signal_array: passed
+   VECTOR_COUNT_WRAP PASS
+   VECTOR_COUNT_WRAP PASS
+   VECTOR_COUNT_WRAP PASS
+   SBY [build/check/verif_formal/handoff_prove] DONE (PASS, rc=0)
+   SBY [build/check/verif_formal_eco1/vector_count_prove] DONE (PASS, rc=0)
+   SBY [build/check/verif_formal_eco1/vector_count_cover] DONE (PASS, rc=0)
+   SIGNOFF PASS signal_array_eco1: 31 passed; not applicable: lock, antenna, faults
+   FLAT TIMING PASS
+   ir drop: signal_tile 0.31%, signal_array 1.01%, sum 1.32% (limit 3.0%)
+   IR SUM PASS
+   FLAT TIMING PASS
+   ir drop: signal_tile 0.31%, signal_array_eco1 1.02%, sum 1.32% (limit 3.0%)
+   IR SUM PASS
+   make signoff: every step passed
+
+``lock`` is not applicable in the clone, as in every clean run, because the locked limits are
+compared from outside the repository; the working tree's runs pass it. In this second run the
+bench patch stood already in ``build/eco1/tb``, written by the first run's four-state step seconds
+before it was stopped, so it did not show the new order of the build step on an empty
+``build/eco1``. That order was seen alone in another fresh clone of 5295931: ``make eco-sources``
+on an empty ``build/`` writes ``build/eco1/tb/signal_array_tb.sv`` (sha256 4b469083...), the same
+file as the clone's.
+
+So release 1.1 rests on one clean checkout whose ``make signoff`` was started twice: the first
+time at 5a96e22, from an empty ``build/``, which built every database (each equal to the working
+tree's) and passed every check but the nine that the missing bench fed; the second time at
+5295931, which differs from 5a96e22 only in ``Makefile``, on that build. A single ``make
+signoff`` from a fresh clone of 5295931 has not been run.
+
 Third pass: one run at commit 356c536
 -------------------------------------
 

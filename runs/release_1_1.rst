@@ -1,11 +1,19 @@
 Release 1.1
 ===========
 
-Release 1.1 is the commit that carries the local tag ``release-1.1``: release 1.0 with
+Release 1.1 is commit 5295931, which carries the local tag ``release-1.1``: release 1.0 with
 ``VECTOR_COUNT`` added by ECO 1 on its routed top. Its database is ECO run 7
 (runs/eco1_stage.rst), signed off by the ECO's sign-off run 2 (runs/eco1_signoff.rst) in the
-working tree. The clean checkout's ``make signoff`` at this commit, which would confirm it from
-committed files alone, has not been run.
+working tree and by a clean checkout's ``make signoff`` (runs/make_signoff.rst).
+
+The tag first stood on 5a96e22. ``make signoff`` in a fresh clone of that commit built every
+database from an empty ``build/``, each equal to the working tree's, and failed the ECO's
+sign-off on the nine checks that its bench feeds, because the target never applied the bench
+patch. 5295931 adds that step to ``Makefile`` and changes nothing else that a build reads
+besides the ``[frozen]`` table's ``reason`` (e69eaf3); the tag was moved there, and ``make
+signoff`` at 5295931 in the same clone ended with the tile, the 1.0 top and the ECO at SIGNOFF
+PASS and every own check passing. The working tree's runs below were made before those two
+commits, on the same databases.
 
 The build's files, by sha256 (first 16 digits):
 
@@ -83,3 +91,7 @@ CI
 record), with an empty HOME and at the lowest priority beside the ECO's release run: passed in
 1,760 s. From a fresh clone of 3298a73, beside an ECO stage run, it had passed in 1,007 s. The
 difference is the load of the runs beside it; the check list is the same.
+
+From a fresh clone of 9c7b18d (the release's records with the traced paths, before the two
+commits above; neither changes what ``make check`` runs), with an empty HOME and held to seven
+cores beside the clean ``make signoff``: passed in 1,137 s.

@@ -15,14 +15,19 @@ unchanged.
 Release 1.1's new cells are marked in runs/signal_array_eco1.png and runs/signal_array_eco1_cells.png
 (green, the counter's registers yellow), all in the west strip.
 
-**Status.** Release 1.1 (the commit that carries this README) is signed off in the working
-tree: the ECO's sign-off run on the database of ECO run 7 ends SIGNOFF PASS with 31 checks
-(runs/eco1_signoff.rst, run 2) and its release run (`--release`) with 32 (runs/release_1_1.rst),
-with every own check of the ECO's database passing as listed below. Its `make signoff` from a clean checkout, which now rebuilds and signs off release 1.0
-and then the ECO, has not been run yet: that is the one item of release 1.1 still open. The ECO
-was made on release 1.0's routed database as make rebuilds it (refused unless its SHA-256 is the
-release's), adds 540 cells without moving, removing or resizing any placed cell, keeps the pins,
-pin order, outline and the array's LEF, and routes 727 nets of its own (runs/eco1_stage.rst).
+**Status.** Release 1.1 is commit 5295931 (local tag `release-1.1`), signed off. The ECO's
+sign-off ends SIGNOFF PASS with 31 checks in the working tree (runs/eco1_signoff.rst, run 2)
+and in a clean checkout's `make signoff`, and its release run (`--release`) with 32
+(runs/release_1_1.rst). `make signoff` in that checkout rebuilt release 1.0 and the ECO from an
+empty `build/` with every database equal to the working tree's, and at 5295931 ended with the
+tile, the 1.0 top and the ECO at SIGNOFF PASS and every own check passing (runs/make_signoff.rst).
+It was started twice: first at 5a96e22 (where the tag first stood), whose ECO sign-off failed
+nine checks because `make signoff` never applied the bench patch; then, once `Makefile` applied
+it, at 5295931 on the first run's build. A single `make signoff` from a fresh clone of 5295931
+has not been run. The ECO was made on release 1.0's routed database as make rebuilds it (refused
+unless its SHA-256 is the release's), adds 540 cells without moving, removing or resizing any
+placed cell, keeps the pins, pin order, outline and the array's LEF, and routes 727 nets of its
+own (runs/eco1_stage.rst). The README and records after 5295931 change no build input.
 
 **Release 1.0: signed off.** One `make signoff` in a fresh clone at commit 356c536 (release 1.0),
 run once and not restarted, ends SIGNOFF PASS at both levels with every own check passing, and
@@ -63,7 +68,7 @@ The tile is release 1.0's and its figures are in the table of release 1.0 below.
 | No control output unknown after reset | none | none, on the patched RTL and on the ECO's final netlist | `make eco-four-state`, `eco-four-state-final` |
 | Scan shift through every chain | every chain | pass: 17 top chains, chain 6 now 2,487 long with the 32 new registers | `make eco-scan-shift` |
 | Flat timing | no negative slack | pass: func setup +5.0 ps at SS, hold 0.0 ps at FF (+2.3 ps across a tile edge); shift setup +1,010.2 ps | `make eco-flat-timing-final` |
-| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own checks pass | not run yet | |
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own checks pass | at 5295931: tile, 1.0 top and ECO SIGNOFF PASS, every own check passes, on the build that the same clone made from empty at 5a96e22 (whose ECO sign-off had failed nine checks on the missing bench patch) | runs/make_signoff.rst |
 
 ## Checks by configuration
 
@@ -115,8 +120,9 @@ builds.
 
 ## Open items and weaknesses
 
-Release 1.1: `make signoff` from a clean checkout at its commit has not been run (about six
-hours with the ECO; it is what would confirm 1.1 from committed files alone). The pending list is empty. These
+Release 1.1: nothing is open in sign-off, and the pending list is empty. `make signoff` at the
+release commit ran in a checkout that an earlier start at 5a96e22 had built from empty, not
+from a fresh clone of 5295931 alone (runs/make_signoff.rst). These
 weaknesses of release 1.1 remain:
 
 - Hold at FF has no margin: +0.005 ps at sign-off on `write_data[20]` to `stage_data[20]`, a
@@ -140,9 +146,10 @@ weaknesses of release 1.1 remain:
   touched 23 nets farther than 20 um from any (9 of them clock nets) was not established.
 - The wrap test deposits the counter through the kit model's internal node, so it depends on the
   kit's register models.
-- 1.0's own checks were not rerun after the backward-compatible changes to `scan_shift.py`
-  (chain report beside the database), `four_state.sh` and the hand-off scripts; the hand-off of
-  1.0 was rebuilt byte for byte, and the four-state simulation passed on 1.0's routed netlists.
+- The clean `make signoff` at 5295931 ran on the build that its first start at 5a96e22 had made;
+  the second start did not itself show the Makefile's new order on an empty `build/eco1/` (the
+  bench patch stood there already), which was seen only by `make eco-sources` in another fresh
+  clone.
 
 Release 1.0: nothing is open in sign-off. These weaknesses remain:
 
@@ -195,6 +202,7 @@ ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog and SBY with z3
 the build machine. Only SIGNOFF PASS from `signoff` is sign-off.
 
 - Test command (CI runs it through `.ci/run`): `make check`. `.ci/run` passed from a fresh clone
+  of commit 9c7b18d with an empty HOME in 1,137 s beside the clean `make signoff`, from one
   of commit 13be7e6 with an empty HOME in 1,760 s at the lowest priority beside the ECO's release
   run, and from one of 3298a73 in 1,007 s beside an ECO stage run (runs/release_1_1.rst). It checks the model against its cases, runs `signoff run --only
   lock,design,bench,coverage` at both levels and on release 1.1's configuration (90% of lines and
