@@ -184,8 +184,8 @@ For a vector accepted at edge *V*, ``score_valid`` is high for exactly one cycle
 *V + L*, where the latency L = 13 + FOLD (16 at 27 lanes). In that cycle ``score_value`` holds the
 final score and ``score_id`` holds the ``feat_id`` sampled at *V*. Scores leave in the order in which
 vectors were accepted. Between scores ``score_valid`` is low and ``score_value`` and ``score_id``
-hold their last values. At one vector every FOLD cycles the array delivers one score every FOLD
-cycles, 353 million vectors a second at 27 lanes (265 million at 20).
+hold their last values (0 after a core reset). At one vector every FOLD cycles the array
+delivers one score every FOLD cycles, 353 million vectors a second at 27 lanes (265 million at 20).
 
 The score uses the class table entry and the coefficients and weights as they stand at the edges
 given below under Writes against vectors in flight.
@@ -319,8 +319,9 @@ one write are accepted independently. If an AR and a write's AW or W are accepte
 edge, the write is served first. The read is then served as if its AR handshake were at the
 write's B handshake *D*: ``s_axi_rvalid`` rises after *D + 2*, with the written value, and the
 readies stay low until the read's R handshake. Otherwise, after a response handshake at AXI edge
-*D* the readies are high again after *D*, so the next transfer can be accepted at *D + 2*. Between
-responses ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` hold their last values.
+*D* the readies are high again after *D* (``s_axi_arready`` only if the core is not in reset, see
+Resets), so the next transfer can be accepted at *D + 2*. Between responses ``s_axi_bresp``,
+``s_axi_rresp`` and ``s_axi_rdata`` hold their last values.
 
 *Write then read.* Because ``s_axi_bvalid`` rises only after the write has landed in its target, a
 read issued after the write's B handshake always returns the written value. A zero-wait master
@@ -368,9 +369,9 @@ Vector count
 ``VECTOR_COUNT`` counts a vector sampled at edge *V* at edge *V + 1*, the edge of its accept
 decision. A read whose AR handshake is at AXI edge *R* returns the count as it stands just before
 edge *R + 2*, so it includes every vector accepted at an edge up to and including *R* and none
-sampled at *R + 1* or later. For example, with vectors accepted at edges 100 and 104 after a core
-reset, where edges 100 and 104 are AXI edges, a read with *R* = 100 returns 1 and one with
-*R* = 104 returns 2.
+sampled at *R + 1* or later. At 27 lanes, for example, with vectors accepted at edges 100 and 104
+after a core reset, where edges 100 and 104 are AXI edges, a read with *R* = 100 returns 1 and
+one with *R* = 104 returns 2.
 
 At any edge, a vector is either accepted or dropped, so a ``STATUS`` clear that takes effect at the
 same edge as an accept leaves the accept counted in ``VECTOR_COUNT``, and a drop decided at that
