@@ -209,8 +209,8 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   set previous $state
   set state [timing_state]
   set violations [expr {[dict get $state slew] + [dict get $state capacitance]}]
-  set improved [expr {[dict get $state setup] > [dict get $previous setup] + 1e-12
-    || [dict get $state hold] > [dict get $previous hold] + 1e-12
+  set improved [expr {[dict get $state setup] > [dict get $previous setup] + 1.0
+    || [dict get $state hold] > [dict get $previous hold] + 1.0
     || $violations < [dict get $previous slew] + [dict get $previous capacitance]}]
   if {$pass > 1 && !$improved} {
     set out [open $summary a]

@@ -149,7 +149,7 @@ for {set step 1} {$step <= 32} {incr step} {
         set trial [spreads [arrivals]]
         # A step may not take setup at SS below 5 ps, or below where it started if lower;
         # hold is repaired after this stage.
-        set setup_floor [expr {min($start_setup, 5e-12)}]
+        set setup_floor [expr {min($start_setup, 5.0)}]
         if {[sta::worst_slack -max -corner slow] >= $setup_floor
             && (![llength $best] || [worst $trial] < [lindex $best 0])} {
           set best [list [worst $trial] $buffer $twin $current]
