@@ -342,7 +342,8 @@ Resets
 ------
 
 Both resets come from the chip's reset controller, active low and already synchronous to their
-own clock. Each is registered on its own clock before any use.
+own clock. Each is registered on its own clock before any use, except that ``axi_rst_n`` also
+clears ``s_axi_bvalid`` and ``s_axi_rvalid`` at the first AXI edge that samples it low.
 
 .. list-table::
    :header-rows: 1

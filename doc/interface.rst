@@ -387,7 +387,8 @@ Resets
 ------
 
 Both resets are synchronous and active low. Each is first sampled by a register of its own clock,
-so it acts one edge after it is sampled.
+so it acts one edge after it is sampled. The exception is ``s_axi_bvalid`` and ``s_axi_rvalid``,
+which fall at the first AXI edge that samples ``axi_rst_n`` low.
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +431,11 @@ it at which ``rst_n`` is sampled high again.
 *AXI reset.* Let *X* be the first AXI edge at which ``axi_rst_n`` is sampled low and *Y* the first
 AXI edge after it at which it is sampled high again.
 
-- After *X + 2*, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` are low, with ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` at 0. The
-  readies rise again after *Y + 2*, so the first transfer after the reset is accepted at *Y + 4*.
+- ``s_axi_bvalid`` and ``s_axi_rvalid`` are low after *X* and stay low until the response of a
+  transfer accepted after the reset, so a response that was waiting is withdrawn and no handshake
+  can complete at *Y*. After *X + 2*, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+  are low too, with ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` at 0. The readies rise
+  again after *Y + 2*, so the first transfer after the reset is accepted at *Y + 4*.
 - A write whose second handshake *W* is at *X - 4* or earlier lands exactly once, at the edge given
   above, even if its response is lost with the reset. A write with *W* = *X - 2* is discarded
   together with its response. A master that follows the AXI reset rule drives no VALID while

@@ -376,8 +376,11 @@ one cycle earlier, with the right data.
 Both resets come from the chip's reset controller already synchronous to their own clock, so they are
 ordinary synchronous inputs. Each is registered on its own clock before any use (``rst_n`` into
 ``core_reset_q``, ``axi_rst_n`` into ``axi_reset_q``), which also keeps the 1,040 ps budget of
-``axi_rst_n`` off the core paths. ASAP7's scan flops have no asynchronous reset, which is a second
-reason for synchronous resets.
+``axi_rst_n`` off the core paths. The one exception is the AXI slave's ``s_axi_bvalid`` and
+``s_axi_rvalid`` registers, which are also cleared by ``axi_rst_n`` directly, because AXI requires
+both valids low from the first edge of the reset (AMBA AXI and ACE Protocol Specification, section
+A3.1.2). That path stays inside ``axi_clk`` and its 1,040 ps input budget. ASAP7's scan flops have
+no asynchronous reset, which is a second reason for synchronous resets.
 
 - ``core_reset_q`` resets the top's vector pipeline (valid bits, window counter, ID pointers, output
   registers) and ``STATUS``. A per-row register copies it onto the tiles' ``rst_n`` pins, and each
