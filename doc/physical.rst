@@ -726,6 +726,14 @@ markers on new hold buffers' nets in a development build (the tile's stops after
 pass; see the stage's comments). The tree's cells are never candidates, so the trim's threshold
 choices stay.
 
+After the leakage step the top has one more stage, ``9_clean``
+(``flow/scripts/array_clean.tcl``), before fill. It repairs setup at SS on the leakage step's
+extraction with an 8 ps margin and hold at FF with 8 ps, then routes again the nets of every
+changed cell and every net named in a marker that the ECO stage's router left. The router treats
+a net that keeps its wires and has no guide as fixed, so it never clears a marker that lies only
+on such nets, and every iteration after the fourth then takes no time. Markers left after a
+round have their nets taken out too, for at most three rounds, and the stage fails if any remain.
+
 A session that reads a database after this step must read the RVT logic libraries too
 (``flow/scripts/rvt_logic.tcl``, with a check that fails on any cell without a Liberty cell).
 Up to commit 02038fd only the leakage step itself read them, so the tile's views were written

@@ -1,7 +1,7 @@
 # Fill, the final database, DEF and netlist, then extracted timing at SS and FF
 source flow/scripts/setup.tcl
 source flow/scripts/rvt_logic.tcl
-read_db $build/9_leakage.odb
+read_db $build/[dict get {signal_tile 9_leakage.odb signal_array 9_clean.odb} $level]
 check_linked
 source flow/scripts/reports.tcl
 
