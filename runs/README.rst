@@ -579,6 +579,24 @@ routing, and DRC is the detailed router's own count of violations.
      - 0
      - tile pins spread 30.6 ps at SS after routing, 10.1 ps (SS) and 14.0 ps (FF) after its trim (seven swaps); not adopted
      - array_clock_2_0.rst
+   * - release 2.0 top after the AXI reset mend, 9c485a9 (ECO stage to leakage step)
+     - GDS, sign-off stopped
+     - -1.49 ps
+     -
+     - +8.0 ps
+     - 0
+     - 624 (ECO stage)
+     - router markers no iteration changed; tile pins 6.5 ps (SS) and 10.3 ps (FF) after the trim
+     - array_axi_reset_2_0.rst
+   * - the same, with the closing stage (b067067)
+     - GDS, whole sign-off
+     - +8.60 ps
+     -
+     - +7.71 ps
+     - 0
+     - 0
+     - 283 nets routed again; top sign-off run 2 of 2.0
+     - array_axi_reset_2_0.rst
 
 .. image:: signal_array_placed.png
    :width: 300

@@ -2,19 +2,19 @@ name,figure,value
 signal_array,bench_cycles,11276
 signal_array,bench_cycles_per_vector,3
 signal_array,bench_latency_cycles,16
-signal_array,cell_area_um2,2076.95
+signal_array,cell_area_um2,2047.85
 signal_array,core_area_um2,118181
 signal_array,die_area_um2,119671
 signal_array,excepted_endpoints,0
 signal_array,exceptions,1
-signal_array,hold_slack_ns,0.008123
+signal_array,hold_slack_ns,0.007706
 signal_array,period_ns,0.943
-signal_array,power_mw,57.2563
-signal_array,setup_slack_ns,0.01117
-signal_array,synth_cells,8103
+signal_array,power_mw,57.2834
+signal_array,setup_slack_ns,0.008603
+signal_array,synth_cells,7818
 signal_array,throughput_mvectors_per_s,353.482
 signal_array,timed_endpoints,14014
-signal_array,wire_length_um,433177
+signal_array,wire_length_um,430534
 signal_array_eco1,bench_cycles,11276
 signal_array_eco1,bench_cycles_per_vector,3
 signal_array_eco1,bench_latency_cycles,16

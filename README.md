@@ -21,21 +21,27 @@ rebuilt from their own commits, 356c536 and 5295931 (`make signoff` there), and 
 off beside the lock of its time, so today's lock fails their lock check. Their records stay in
 `runs/` (the ECO's in runs/eco1_*.rst and runs/release_1_1.rst).
 
+Main's slave drives `s_axi_bvalid` and `s_axi_rvalid` low from the first AXI edge that samples
+`axi_rst_n` low (commit 9c485a9), as AXI requires during reset. The top was synthesized, placed,
+routed and signed off again with it (runs/array_axi_reset_2_0.rst); the tile is unchanged.
+
 | Release 2.0 part | State |
 |---|---|
 | Lock and fold-in | done: `signoff run --only lock` passes at both levels; bench, coverage, mutants (30 of 30, 20 of 20 in control logic), the proofs, four-state and the wrap test pass on the folded RTL; CI passed from fresh clones of de85ca3 (870 s), 878c219 (1,181 s), 44af200 (885 s) and 0b12276 (1,266 s) |
 | Baseline, derivation of both trees, review rows P1 to P5 | done: runs/baseline_2_0.rst (tile 4.3664 mW, top 74.974 mW, tile pins spread 186.3 ps at SS); both trees derived stage by stage in doc/physical.rst and compared with the routed results (runs/tile_clock_2_0.rst, runs/array_clock_2_0.rst); rows P1 to P5 in doc/design_review.rst |
 | Tile clock spine | done: flow/scripts/tile_clock.tcl, runs/tile_clock_2_0.rst; clock network 0.90 mW against 1.65, 85 tree buffers against 709 BUFx12 and 95 dummies, worst clock slew 48.4 ps at TT |
 | Tile leakage step | done: flow/scripts/leakage.tcl, runs/tile_leakage_2_0.rst; 18,682 cells to RVT; tile 3.3386 mW on the workload (leakage 0.1652 mW against 0.4039 in 1.1), setup +5.7 ps, hold +12.0 ps; the tile's whole sign-off with `--record` ends SIGNOFF PASS, 27 checks |
-| Top balanced tree | done with a trim: flow/scripts/array_tree.tcl and the `9_trim` stage (flow/scripts/array_trim.tcl), runs/array_clock_2_0.rst; tile pins 13.1 ps apart at SS and 16.6 ps at FF (limit 20) after three threshold swaps; two routed attempts without the trim spread by 20.4 and 28.7 ps; the tree's nets are not routed first (see open items) |
-| Top leakage step | done: runs/array_leakage_2_0.rst; 10,895 of the top's cells to RVT, its leakage 0.2126 to 0.0996 mW in the stage |
-| Top sign-off and 2.0's targets | done in the working tree: SIGNOFF PASS, 30 checks, `--record` (runs/array_signoff_2_0.rst); 57.256 mW against the 67.4 mW goal; every own check passes on the same build |
+| Top balanced tree | done with a trim: flow/scripts/array_tree.tcl and the `9_trim` stage (flow/scripts/array_trim.tcl), runs/array_clock_2_0.rst; tile pins 6.5 ps apart at SS and 10.4 ps at FF (limit 20) after four threshold swaps on the build of b067067 (13.1 and 16.6 ps with three on 7655c8d's); two routed attempts without the trim spread by 20.4 and 28.7 ps; the tree's nets are not routed first (see open items) |
+| Top leakage step | done: runs/array_leakage_2_0.rst; on the build of b067067 10,438 of the top's cells to RVT, its leakage 0.2109 to 0.1019 mW in the stage |
+| Top closing stage | `9_clean` (flow/scripts/array_clean.tcl, b067067): setup repair on the leakage step's extraction and a new route of every net in a marker that the ECO stage's router left (624 on the build of 9c485a9, 0 after one round) |
+| Top sign-off and 2.0's targets | done in the working tree on the build of b067067 (9c485a9's RTL): SIGNOFF PASS, 30 checks, `--record` (run 2 of 2.0, runs/array_axi_reset_2_0.rst); 57.283 mW against the 67.4 mW goal; the own checks listed below pass on the same build (run 1 of 2.0 on 7655c8d's build: runs/array_signoff_2_0.rst) |
 | Hand-off views (P4), integration notes (P3) | done: real port slews, early clock-to-output views for `read_liberty -min`, guard bands; the abstract check fails on any optimistic port group and passes on this build; doc/integration.rst names release 2.0 and lists what changes for the chip |
-| Release run (`make signoff` from a fresh clone at the release commit) | open: not started in this session (about five hours end to end) |
+| Release run (`make signoff` from a fresh clone at the release commit) | open: deferred until after the AXI reset mend; not run. A `make signoff` in the working tree at 9c485a9 was stopped during the top's sign-off, because its layout held router markers and negative setup (runs/array_axi_reset_2_0.rst) |
 
 Release 2.0's figures below come from one build in the working tree: the tile's recorded sign-off
-(commit 878c219's build) and the top built from its placement at commit 7655c8d (then 4b9deb1 and
-90fce9d for the array's views), with the top's sign-off run 1 of 2.0.
+(commit 878c219's build; the tile rebuilt byte for byte since) and the top built from synthesis
+at commit b067067 (the RTL of 9c485a9 and the closing stage) with the views of 80dc7ec, with the
+top's sign-off run 2 of 2.0.
 Release 1.1 stays the signed-off release until release 2.0's run from a clean checkout passes.
 
 **Release 1.1: signed off.** The ECO's sign-off ends SIGNOFF PASS with 31 checks in the working
@@ -73,24 +79,24 @@ runs/array_leakage_2_0.rst). Release 1.1's figures are in brackets.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, top | 943 ps | setup +11.17 ps at SS, hold +8.12 ps at FF, every mode and corner (+5.0, +0.005) | top sign-off run 1 of 2.0 |
+| Core clock at SS, 5% OCV, top | 943 ps | setup +8.60 ps at SS, hold +7.71 ps at FF, every mode and corner (+5.0, +0.005) | top sign-off run 2 of 2.0 |
 | Core clock, tile | 943 ps | setup +5.7 ps, hold +12.0 ps | tile's recorded 2.0 sign-off |
-| Slew, capacitance | Liberty limits (320 ps) | no pin over; worst data slew 316.6 ps at SS | top sign-off run 1 of 2.0 |
-| Port skew at port registers | within 47.15 ps | `clk` 31.9 ps at SS, 21.9 at TT, 15.9 at FF (38.9, 40.0, 41.2); `axi_clk` 4.9 ps | top sign-off run 1 of 2.0 |
-| Clock slew at clock pins | at most 60 ps at TT | top 43.9 ps (49.7); tile 48.4 ps | both sign-offs |
-| Whole sign-off | SIGNOFF PASS | top SIGNOFF PASS, 30 checks (DRC 0 violations, LVS, equivalence, gate-level simulation, mutants, IR, goals); tile SIGNOFF PASS, 27 checks | both sign-offs |
-| Array power on the sustained workload at SS (2.0 goal, `power_mw`) | at most 67.4 mW | 57.256 mW (74.96): tiles 16 x 3.339 mW, top 3.839 mW | top sign-off run 1 of 2.0 (`goals`) |
-| Tile `clk` pins within 20 ps (2.0 own target) | at SS and FF | 13.1 ps at SS, 16.6 ps at FF (spread 186.3 ps at SS in 1.1's build) | `make clock-arrival` |
-| Mean `clk` arrival at the array's registers (reported, no target) | | 434.6 ps at SS, 274.5 ps at FF (545.0, 342.1) | `make clock-arrival` |
-| Views never optimistic against flat timing (2.0 own target, P4) | every port group, SS and FF | pass after the guard bands were measured on this build; closest -0.2 ps | `make handoff-abstract-check` |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | top 0.83%, tile 0.37%, sum 1.20% (1.02%, 1.32%) | sign-offs, `make ir-sum` |
+| Slew, capacitance | Liberty limits (320 ps) | no pin over (the worst data slew of this build was not read; 316.6 ps at SS in run 1) | top sign-off run 2 of 2.0 |
+| Port skew at port registers | within 47.15 ps | 20.7 ps, the worst of every clock and corner (38.9, 40.0, 41.2 at SS, TT, FF) | top sign-off run 2 of 2.0 |
+| Clock slew at clock pins | at most 60 ps at TT | top 43.5 ps (49.7); tile 48.4 ps | both sign-offs |
+| Whole sign-off | SIGNOFF PASS | top SIGNOFF PASS, 30 checks (DRC 0 violations, LVS, equivalence, gate-level simulation, mutants, IR, goals, rebuilt); tile SIGNOFF PASS, 27 checks (28 in this build's `make signoff`, not recorded) | both sign-offs |
+| Array power on the sustained workload at SS (2.0 goal, `power_mw`) | at most 67.4 mW | 57.283 mW (74.96): tiles 16 x 3.339 mW, top 3.866 mW | top sign-off run 2 of 2.0 (`goals`) |
+| Tile `clk` pins within 20 ps (2.0 own target) | at SS and FF | 6.5 ps at SS, 10.4 ps at FF (spread 186.3 ps at SS in 1.1's build) | `make clock-arrival` |
+| Mean `clk` arrival at the array's registers (reported, no target) | | 439.0 ps at SS, 275.7 ps at FF (545.0, 342.1) | `make clock-arrival` |
+| Views never optimistic against flat timing (2.0 own target, P4) | every port group, SS and FF | not run on the build of b067067 when this was written (run 1 of 2.0: pass after the guard bands were measured on its build, closest -0.2 ps) | `make handoff-abstract-check` |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | top 0.82%, tile 0.37%, sum 1.19% (1.02%, 1.32%) | sign-offs, `make ir-sum` |
 | SLVT share | at most 32% | top 0.5% of 14,017 cells, tile 0.6% of 25,498 | `make check-floorplan-final` |
-| Throughput, latency | 265 M vectors/s, 18 cycles | 353.5 M vectors/s, 16 cycles | top sign-off run 1 of 2.0 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass; 100% lines and branches; mutants 100% | top sign-off run 1 of 2.0 |
+| Throughput, latency | 265 M vectors/s, 18 cycles | 353.5 M vectors/s, 16 cycles | top sign-off run 2 of 2.0 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass, with the AXI reset test (fails on the RTL before 9c485a9); 100% lines and branches; mutants 100% | top sign-off run 2 of 2.0 |
 | Scan shift through every chain | every chain | pass: 4 tile chains, 17 array chains | `make scan-shift` |
 | No control output unknown after reset | none | none, on the final netlists | `make four-state-final` |
-| Flat timing | no negative slack | pass: func setup +5.7 ps at SS (+29.3 ps across a tile edge), hold +8.1 ps at FF (+32.2 ps across a tile edge) | `make flat-timing-final` |
-| Array LEF | 1.x's pins and outline | pins, pin order, layers and outline equal; the 13 obstruction rectangles end at 353.831 um (353.903 um) | `rebuilt`, diff against 1.x |
+| Flat timing | no negative slack | pass: func setup +5.7 ps at SS (+35.6 ps across a tile edge), hold +7.7 ps at FF (+28.7 ps across a tile edge) | `make flat-timing-final` |
+| Array LEF | 1.x's pins and outline | pins, pin order, layers and outline equal; the 13 obstruction rectangles end at 353.843 um (353.903 um) | `rebuilt`, diff against 1.x |
 | `make signoff` from a clean checkout | SIGNOFF PASS at every level, own checks pass | not run for 2.0 | |
 
 ## Release 1.1: targets and results
@@ -180,7 +186,13 @@ builds.
 Release 2.0 is signed off in the working tree but not yet released. What stays open, and why:
 
 - No `make signoff` from a fresh clone at a release 2.0 commit has been run (about five hours
-  from an empty `build/`); release 1.1 stays the signed-off release until it passes.
+  from an empty `build/`); release 1.1 stays the signed-off release until it passes. The own
+  checks of the build of b067067 were run by their make targets beside the top's sign-off, not
+  by one `make signoff`.
+- The ECO stage's router can leave markers that none of its iterations changes (624 on the build
+  of 9c485a9, after its first attempt stopped on DRT-1231); why the aborted attempt left them was
+  not established. The closing stage reads them from the report of the ECO stage's kept pass and
+  routes their nets again; the ECO stage itself still ends with them.
 - The tree's nets are not routed first, as the plan asks. OpenROAD's global router gives its
   clock layers only to clock nets that reach no register clock pin; a tile's `clk` pin is one in
   the tile's view, so the column nets to the tile pins route as signals (M2 and M4 in the second
@@ -217,7 +229,8 @@ Release 2.0 is signed off in the working tree but not yet released. What stays o
   run); the GDS-against-database checks cover the whole die.
 - The top's sign-off run 1 of 2.0 compared the array's views before the guard bands changed;
   `signoff run --only rebuilt` passed on the new views afterwards. `make scan-shift` and
-  `make flat-timing-final` ran at the same time in one scratch folder on that build.
+  `make flat-timing-final` ran at the same time in one scratch folder on that build (in separate
+  folders on the build of b067067).
 - The locked constraints' branch for writing the array's views (`array_views`) is no longer used
   by the view sessions.
 
