@@ -171,10 +171,30 @@ Own checks on the same build
    * - ``make clock-arrival``
      - pass: tile pins 6.5 ps apart at SS, 10.4 ps at FF (limit 20); array mean 439.0 ps (SS),
        275.7 ps (FF)
+   * - ``make ir-sum``
+     - pass: tile 0.37%, top 0.82%, sum 1.19%
+   * - ``make handoff``
+     - pass
+   * - ``make handoff-abstract-check``
+     - FAIL, four groups optimistic with the guard bands measured on 7655c8d's build (below)
 
-These ran beside the sign-off, once its parasitics were written, rather than after it as ``make
-signoff`` orders them. ``make ir-sum``, ``make handoff`` and ``make handoff-abstract-check`` were
-started after the sign-off ended; their results are in the README where they finished before
-this record was committed, and listed as not run otherwise. The tile was not signed off again
+The checks above ``make ir-sum`` ran beside the sign-off, once its parasitics were written, rather
+than after it as ``make signoff`` orders them; the last three ran after it.
+
+.. code-block:: text
+
+   FAIL abstract check: feature hold slow: the abstract reads 0.1 ps more slack than flat timing (40.9 against 40.8 ps)
+   FAIL abstract check: scan_in hold slow: the abstract reads 1.0 ps more slack than flat timing (88.1 against 87.1 ps)
+   FAIL abstract check: feature hold fast: the abstract reads 0.2 ps more slack than flat timing (37.6 against 37.4 ps)
+   FAIL abstract check: scan_in setup fast: the abstract reads 14.3 ps more slack than flat timing (277.3 against 263.0 ps)
+
+The guard bands were not measured again on this build; doing so writes the views again and needs
+a new top sign-off for ``rebuilt``. The tile was not signed off again
 with ``--record``: its database is byte for byte the recorded one, and its sign-off in this
 build's ``make signoff`` ended SIGNOFF PASS with 28 checks.
+
+.. image:: signal_array_clock_b067067.png
+   :width: 300
+
+The top's clock wires on the final database of the b067067 build (``flow/scripts/clock_image.tcl``),
+tree cells and clock gates highlighted.

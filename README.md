@@ -34,7 +34,7 @@ routed and signed off again with it (runs/array_axi_reset_2_0.rst); the tile is 
 | Top balanced tree | done with a trim: flow/scripts/array_tree.tcl and the `9_trim` stage (flow/scripts/array_trim.tcl), runs/array_clock_2_0.rst; tile pins 6.5 ps apart at SS and 10.4 ps at FF (limit 20) after four threshold swaps on the build of b067067 (13.1 and 16.6 ps with three on 7655c8d's); two routed attempts without the trim spread by 20.4 and 28.7 ps; the tree's nets are not routed first (see open items) |
 | Top leakage step | done: runs/array_leakage_2_0.rst; on the build of b067067 10,438 of the top's cells to RVT, its leakage 0.2109 to 0.1019 mW in the stage |
 | Top closing stage | `9_clean` (flow/scripts/array_clean.tcl, b067067): setup repair on the leakage step's extraction and a new route of every net in a marker that the ECO stage's router left (624 on the build of 9c485a9, 0 after one round) |
-| Top sign-off and 2.0's targets | done in the working tree on the build of b067067 (9c485a9's RTL): SIGNOFF PASS, 30 checks, `--record` (run 2 of 2.0, runs/array_axi_reset_2_0.rst); 57.283 mW against the 67.4 mW goal; the own checks listed below pass on the same build (run 1 of 2.0 on 7655c8d's build: runs/array_signoff_2_0.rst) |
+| Top sign-off and 2.0's targets | done in the working tree on the build of b067067 (9c485a9's RTL): SIGNOFF PASS, 30 checks, `--record` (run 2 of 2.0, runs/array_axi_reset_2_0.rst); 57.283 mW against the 67.4 mW goal; the own checks below pass on the same build except the views' abstract check (open) (run 1 of 2.0 on 7655c8d's build: runs/array_signoff_2_0.rst) |
 | Hand-off views (P4), integration notes (P3) | done: real port slews, early clock-to-output views for `read_liberty -min`, guard bands; the abstract check fails on any optimistic port group and passes on this build; doc/integration.rst names release 2.0 and lists what changes for the chip |
 | Release run (`make signoff` from a fresh clone at the release commit) | open: deferred until after the AXI reset mend; not run. A `make signoff` in the working tree at 9c485a9 was stopped during the top's sign-off, because its layout held router markers and negative setup (runs/array_axi_reset_2_0.rst) |
 
@@ -88,7 +88,7 @@ runs/array_leakage_2_0.rst). Release 1.1's figures are in brackets.
 | Array power on the sustained workload at SS (2.0 goal, `power_mw`) | at most 67.4 mW | 57.283 mW (74.96): tiles 16 x 3.339 mW, top 3.866 mW | top sign-off run 2 of 2.0 (`goals`) |
 | Tile `clk` pins within 20 ps (2.0 own target) | at SS and FF | 6.5 ps at SS, 10.4 ps at FF (spread 186.3 ps at SS in 1.1's build) | `make clock-arrival` |
 | Mean `clk` arrival at the array's registers (reported, no target) | | 439.0 ps at SS, 275.7 ps at FF (545.0, 342.1) | `make clock-arrival` |
-| Views never optimistic against flat timing (2.0 own target, P4) | every port group, SS and FF | not run on the build of b067067 when this was written (run 1 of 2.0: pass after the guard bands were measured on its build, closest -0.2 ps) | `make handoff-abstract-check` |
+| Views never optimistic against flat timing (2.0 own target, P4) | every port group, SS and FF | FAIL on the build of b067067 with the guard bands measured on 7655c8d's: four groups optimistic, scan_in setup at FF by 14.3 ps, scan_in hold at SS by 1.0 ps, feature hold by 0.1 ps (SS) and 0.2 ps (FF); run 1 of 2.0 passed, closest -0.2 ps | `make handoff-abstract-check` |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | top 0.82%, tile 0.37%, sum 1.19% (1.02%, 1.32%) | sign-offs, `make ir-sum` |
 | SLVT share | at most 32% | top 0.5% of 14,017 cells, tile 0.6% of 25,498 | `make check-floorplan-final` |
 | Throughput, latency | 265 M vectors/s, 18 cycles | 353.5 M vectors/s, 16 cycles | top sign-off run 2 of 2.0 |
@@ -185,6 +185,10 @@ builds.
 
 Release 2.0 is signed off in the working tree but not yet released. What stays open, and why:
 
+- The abstract check of the array's views fails on the build of b067067 (four port groups, up to
+  14.3 ps at scan_in setup at FF): its guard bands were measured on 7655c8d's build, and measuring
+  them again means writing the views again and a new top sign-off, which was not done. `make
+  signoff` fails on it until then. `make handoff` passed on this build.
 - No `make signoff` from a fresh clone at a release 2.0 commit has been run (about five hours
   from an empty `build/`); release 1.1 stays the signed-off release until it passes. The own
   checks of the build of b067067 were run by their make targets beside the top's sign-off, not
