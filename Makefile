@@ -2,6 +2,9 @@
 # The test command of the README is 'make check'.
 
 SIGNOFF ?= signoff
+# Options for the whole sign-off runs of make signoff, signoff-tile and signoff-array, such as
+# --record to write their figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CHECK := build/check
 
 include Makefile.flow
@@ -69,10 +72,10 @@ check-floorplan-tile: $(TILE)/5_place.odb
 
 # Whole sign-off of each level
 signoff-tile:
-	$(SIGNOFF) run signoff/signal_tile.toml
+	$(SIGNOFF) run signoff/signal_tile.toml $(SIGNOFF_FLAGS)
 
 signoff-array:
-	$(SIGNOFF) run signoff/signal_array.toml
+	$(SIGNOFF) run signoff/signal_array.toml $(SIGNOFF_FLAGS)
 
 # Both levels to GDS, the sign-off command at each, then our own checks on the final
 # databases. Every step runs; the target fails if any of them fails, and a sign-off run fails it
@@ -95,11 +98,11 @@ endef
 
 signoff: route-tile
 	@status=0; rm -rf $(SIDE); mkdir -p $(SIDE); \
-	( $(SIGNOFF) run signoff/signal_tile.toml > $(SIDE)/signoff_tile.log 2>&1; echo $$? > $(SIDE)/signoff_tile.rc ) & \
+	( $(SIGNOFF) run signoff/signal_tile.toml $(SIGNOFF_FLAGS) > $(SIDE)/signoff_tile.log 2>&1; echo $$? > $(SIDE)/signoff_tile.rc ) & \
 	$(MAKE) --no-print-directory route-array || status=1; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	$(call signoff_wait,signoff_tile); \
-	( $(SIGNOFF) run signoff/signal_array.toml > $(SIDE)/signoff_array.log 2>&1; echo $$? > $(SIDE)/signoff_array.rc ) & \
+	( $(SIGNOFF) run signoff/signal_array.toml $(SIGNOFF_FLAGS) > $(SIDE)/signoff_array.log 2>&1; echo $$? > $(SIDE)/signoff_array.rc ) & \
 	for target in $(SIDE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \

@@ -141,22 +141,22 @@ foreach port {clk axi_clk} {
 
 # Guard bands
 # With the port slews and the early clock-to-output below, the abstract check still reads
-# some port groups more optimistic in the views than in flat timing. On the build of commit
-# 7655c8d (release 2.0's top on the corrected tile views) with the first bands (input setup
-# 8.0 ps at SS and 2.0 at FF, late clock-to-output 0.5 ps at FF only), it read scan_in setup
-# at FF 6.1 ps, score setup 0.5 ps (SS) and 0.1 ps (FF), and feature hold 0.3 ps (SS) and
-# 0.2 ps (FF) optimistic; input setup at SS was within 0.5 ps of its band. The scan inputs
-# reach tiles' flops through the tile's views, which are written with ideal edges at the
-# tile's pins, and the chip's port drivers see the view's single pin capacitance where the
-# layout has the net's RC. The bands are folded into the arcs, in ps: input setup and hold,
-# the late clock-to-output, and the early one in the _min view. They were measured on the
-# build they are checked on, so they hold only as far as another build routes alike; the
-# abstract check fails where they fall short. The typical corner takes the slow one's, since
-# it is not checked.
+# some port groups more optimistic in the views than in flat timing. The scan inputs reach
+# tiles' flops through the tile's views, which are written with ideal edges at the tile's
+# pins, and the chip's port drivers see the view's single pin capacitance where the layout
+# has the net's RC. The bands are folded into the arcs, in ps: input setup and hold, the
+# late clock-to-output, and the early one in the _min view. scan_setup is the input setup
+# band of scan_in[0] to scan_in[15], whose paths end in tiles' flops; scan_in[16] and the
+# other inputs take setup. Each band is the least multiple of 0.5 ps that leaves every port
+# group that it covers at least 0.5 ps less slack in the views than in flat timing of the
+# top's layout at b067067 (commit 9c485a9's RTL, the closing stage), the layout handed off.
+# A band holds only for the layout that it was measured on: the abstract check, which
+# make signoff runs, fails where a band falls short. The typical corner takes the slow
+# one's, since it is not checked.
 set guard_bands {
-  slow {setup 8.0 hold 0.5 late 1.0 early 2.5}
-  typical {setup 8.0 hold 0.5 late 1.0 early 2.5}
-  fast {setup 8.5 hold 0.5 late 1.0 early 1.5}
+  slow {setup 8.0 scan_setup 8.0 hold 2.0 late 1.0 early 2.5}
+  typical {setup 8.0 scan_setup 8.0 hold 2.0 late 1.0 early 2.5}
+  fast {setup 8.5 scan_setup 23.5 hold 1.5 late 1.0 early 2.0}
 }
 set guard_band [dict get $guard_bands $corner]
 
@@ -191,8 +191,13 @@ proc move_arcs {text type tables shift} {
   return [list [join $lines \n] $moved]
 }
 set constant {apply {{value args} { return $value }}}
+# Input setup band of one pin: the scan inputs into the tiles take their own
+proc setup_band {band pin args} {
+  if {[regexp {^scan_in\[(\d+)\]$} $pin -> bit] && $bit < 16} { return [dict get $band scan_setup] }
+  return [dict get $band setup]
+}
 lassign [move_arcs $text setup_rising {rise_constraint rise fall_constraint fall} \
-  [list {*}$constant [dict get $guard_band setup]]] text
+  [list setup_band $guard_band]] text
 lassign [move_arcs $text hold_rising {rise_constraint rise fall_constraint fall} \
   [list {*}$constant [dict get $guard_band hold]]] text
 lassign [move_arcs $text rising_edge {cell_rise rise cell_fall fall} \
