@@ -35,34 +35,35 @@ sections Clock tree, Top clock trees and Leakage recovery). What changes for the
         - 1.1 views
       * - ``clk``
         - SS
-        - 434.6 ps
+        - 439.0 ps
         - 545.0 ps
-        - 381.2 to 472.5 ps
+        - 387.2 to 454.4 ps
         - 405.4 to 637.3 ps
       * - ``clk``
         - FF
-        - 274.5 ps
+        - 275.7 ps
         - 342.1 ps
-        - 234.6 to 296.5 ps
+        - 239.1 to 293.9 ps
         - 248.7 to 425.3 ps
       * - ``axi_clk``
         - SS
-        - 436.0 ps
+        - 434.7 ps
         - 568.5 ps
-        - 407.6 to 427.2 ps
+        - 406.8 to 427.5 ps
         - 539.2 to 561.5 ps
       * - ``axi_clk``
         - FF
-        - 248.7 ps
+        - 248.2 ps
         - 331.7 ps
-        - 235.3 to 247.2 ps
+        - 235.2 to 247.8 ps
         - 316.5 to 332.2 ps
 
    The means are over every register that each clock reaches, the tiles' flops included, from
    the port with its BUFx2 driver, derates included (``make clock-arrival`` on the build of
-   commit 7655c8d, with the extraction of the top's sign-off run 1 of release 2.0). The views' clock tree paths are without derates and without the
-   driver; at TT they are ``clk`` 292.2 to 350.1 ps and ``axi_clk`` 299.7 to 314.3 ps. The
-   tiles' ``clk`` pins are now reached within 13.1 ps at SS and 16.6 ps at FF of each other, so the ``clk`` span is
+   commit b067067, with the extraction of the top's sign-off). The views' clock tree paths are
+   without derates and without the driver; at TT they are ``clk`` 296.9 to 349.2 ps and
+   ``axi_clk`` 299.3 to 314.8 ps. The tiles' ``clk`` pins are now reached within 6.5 ps at SS
+   and 10.4 ps at FF of each other, so the ``clk`` span is
    set by the tiles' own trees and the top's registers. As before, every path between ``clk`` and
    ``axi_clk`` is timed as synchronous, so the two ports must stay within 20 ps of each other.
 
@@ -72,19 +73,25 @@ sections Clock tree, Top clock trees and Leakage recovery). What changes for the
    clock-to-output arcs follow the early clock path. Read the pair as
    ``read_liberty -max signal_array_CORNER.lib`` and ``read_liberty -min
    signal_array_CORNER_min.lib``. A guard band is folded into the arcs: input setup +8.0 ps at
-   SS and TT and +8.5 ps at FF, input hold +0.5 ps, the late clock-to-output 1.0 ps later, and
-   the early one 2.5 ps (SS, TT) and 1.5 ps (FF) earlier than the early path. The abstract check (``make handoff-abstract-check``) passes on these views: at SS and FF every
-   port group reads at most as much slack in the views as in flat timing of the layout, closest
-   by 0.2 ps (feature hold at SS); the bands were measured on the same build.
+   SS and TT and +8.5 ps at FF, except ``scan_in[0]`` to ``scan_in[15]`` at FF, +23.5 ps; input
+   hold +2.0 ps at SS and TT and +1.5 ps at FF; the late clock-to-output 1.0 ps later; and the
+   early one 2.5 ps (SS, TT) and 2.0 ps (FF) earlier than the early path. The bands were
+   measured on the layout that these views describe. The abstract check (``make
+   handoff-abstract-check``) passes on them: at SS and FF every port group reads less slack in
+   the views than in flat timing of the layout, by 0.5 ps at the closest (hold at SS at
+   ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_out[16]``). The extra 15 ps (SS) and 10 ps
+   (FF) of port uncertainty advised for 1.x's views (section Port budgets, drivers and loads)
+   are not needed with these views in the functional mode at SS and FF, the scope of that
+   check.
 
-3. **Power.** On the sustained workload at SS the array draws 57.26 mW against 74.96 mW in 1.1
+3. **Power.** On the sustained workload at SS the array draws 57.28 mW against 74.96 mW in 1.1
    (target at most 67.4 mW), of which the sixteen tiles take 53.42 mW (3.3386 mW each) and
-   the top's own cells 3.84 mW. That is about 91 mA from 0.63 V for each array. Static IR drop is 0.83% in
-   the top and 1.20% summed with the tile's (limit 3%).
+   the top's own cells 3.87 mW. That is about 91 mA from 0.63 V for each array. Static IR drop
+   is 0.82% in the top and 1.19% summed with the tile's (limit 3%).
 
 4. **Abstract.** The LEF keeps the pins, their order, layers and shapes, the supply pins and the
    outline of 1.x. Its obstructions on M1 to M7 and the threshold implant layers now end at
-   y = 353.831 um (353.903 um in 1.x), the top of the block's own shapes.
+   y = 353.843 um (353.903 um in 1.x), the top of the block's own shapes.
 
 The sections below still give the figures of release 1.0's build where they do not say
 otherwise; the pins, the port budgets, the resets and the routing layers are unchanged in 2.0.

@@ -771,13 +771,16 @@ edge without the driver's delay. The model also writes each output's clock-to-ou
 late path only, while hold at the chip is timed on the early one (at ``score_id[15]`` 17 ps of
 clock tree shorter at SS). Each corner therefore gets a second view, ``signal_array_CORNER_min.lib``,
 with every clock-to-output table moved to the early path, for ``read_liberty -min``. What was
-left after both (up to 7.8 ps of input setup at SS from the tiles' own views, which keep ideal
-edges at the tiles' pins, and about 2 ps of output hold from the single pin capacitance at the
-wrapper) is folded into the arcs as a guard band. Measured again on the build of commit 7655c8d,
-where the first bands left five port groups up to 6.1 ps optimistic (scan_in setup at FF), the
-bands are: input setup +8.0 ps at SS and TT and +8.5 ps at FF, input hold +0.5 ps, the late
-clock-to-output 1.0 ps later, and the early one 2.5 ps (SS, TT) and 1.5 ps (FF) earlier than
-the early path. They were measured on the build they are checked on. The
+left after both is folded into the arcs as a guard band. On the top's layout at commit b067067,
+the layout handed off, that was up to 6.8 ps of input setup at SS and 22.8 ps at FF at
+``scan_in[15:0]``, whose paths end in the tiles' flops through the tiles' own views with ideal
+edges at the tiles' pins, up to 2.0 ps of input setup elsewhere, 1.5 ps of input hold, and
+about 2 ps of output hold from the single pin capacitance at the wrapper. The bands, measured
+on that layout so that every port group keeps at least 0.5 ps less slack in the views than
+flat, are: input setup +8.0 ps at SS and TT and +8.5 ps at FF, with +23.5 ps at FF at
+``scan_in[15:0]``; input hold +2.0 ps at SS and TT and +1.5 ps at FF; the late clock-to-output
+1.0 ps later; and the early one 2.5 ps (SS, TT) and 2.0 ps (FF) earlier than the early path. A
+band holds only for the layout that it was measured on. The
 abstract check (``make handoff-abstract-check``, part of ``make signoff``) fails on any port group
 whose views read more than 0.05 ps more slack than flat timing at SS or FF, with the budgets of
 both sides counted from the reference register's late arrival in setup and its early one in hold.

@@ -595,7 +595,7 @@ routing, and DRC is the detailed router's own count of violations.
      - +7.71 ps
      - 0
      - 0
-     - 283 nets routed again; top sign-off run 2 of 2.0
+     - 283 nets routed again; top sign-off run 2 of 2.0; views measured again (30c55d2) and run 3 of 2.0 in one ``make signoff``, every step passed
      - array_axi_reset_2_0.rst
 
 .. image:: signal_array_placed.png

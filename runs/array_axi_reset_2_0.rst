@@ -198,3 +198,125 @@ build's ``make signoff`` ended SIGNOFF PASS with 28 checks.
 
 The top's clock wires on the final database of the b067067 build (``flow/scripts/clock_image.tcl``),
 tree cells and clock gates highlighted.
+
+Views measured again and make signoff on the same build
+-------------------------------------------------------
+
+The abstract check failed above because the guard bands of the array's views had been measured
+on 7655c8d's layout. Taken out of the check's first run on this build, what each port group
+reads in the views above flat timing before any band (the "counted" difference plus the band
+then in force):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - SS
+     - FF
+     - Then (SS, FF)
+     - Now (SS, FF)
+   * - input setup, ``scan_in[15:0]``
+     - 6.8 ps
+     - 22.8 ps
+     - 8.0, 8.5 ps
+     - 8.0, 23.5 ps
+   * - input setup, other inputs
+     - 2.0 ps (``axi_in``, ``scan_in[16]``)
+     - 1.5 ps (``axi_in``)
+     - 8.0, 8.5 ps
+     - kept
+   * - input hold
+     - 1.5 ps (``scan_in``)
+     - 0.7 ps (``feature``)
+     - 0.5, 0.5 ps
+     - 2.0, 1.5 ps
+   * - late clock-to-output (output setup)
+     - 0.4 ps (``score``)
+     - 0.4 ps (``score``)
+     - 1.0, 1.0 ps
+     - kept
+   * - early clock-to-output (output hold)
+     - 2.0 ps (``scan_out``, ``scan_out[16]``)
+     - 1.4 ps (``scan_out[16]``)
+     - 2.5, 1.5 ps
+     - 2.5, 2.0 ps
+
+A band that left a group less than 0.5 ps below flat timing became the least multiple of 0.5 ps
+that leaves 0.5 ps; the others were kept. The scan inputs into the tiles get a setup band of
+their own (``scan_setup`` in ``flow/scripts/handoff_liberty.tcl``, commit 30c55d2), so that the
+other inputs do not take their 23.5 ps at FF. On 7655c8d's layout the same part was about 8 ps;
+why it grew to 22.8 ps on this one was not established. Its worst flat path at FF runs from
+``scan_in[13]`` through a port buffer and a repair buffer on the top and a hold buffer of 81.8 ps
+(wire included) inside ``u_tile_r0_c3``.
+
+``make handoff-views`` then ``make handoff-abstract-check`` on the same build (2026-12-30):
+every port group at most 0.05 ps more slack in the views than flat, closest -0.5 ps. The LEF is
+unchanged; the six Liberty views differ from 80dc7ec's only in the moved arcs and were committed
+in 30c55d2.
+
+``make signoff SIGNOFF_FLAGS=--record`` in the working tree at 30c55d2, on this build, started
+2026-12-30 02:08 UTC: 92 minutes, ``make signoff: every step passed``, exit 0. No flow stage ran
+again (each stamp held), the views were written again equal byte for byte to the committed
+ones, and:
+
+- Tile: ``SIGNOFF PASS signal_tile: 27 passed``, recorded; ``runs/signoff.csv`` unchanged.
+- Top, sign-off run 3 of 2.0: ``SIGNOFF PASS signal_array: 30 passed; not applicable: frozen,
+  antenna, faults, record``, recorded; ``runs/signoff.csv`` unchanged. Its figures equal run 2's:
+  ``power_mw`` 57.283 (top's own cells 3.866), setup +8.60 ps at SS, hold +7.71 ps at FF, port
+  skew 20.7 ps, clock slew 43.45 ps at TT, IR 0.82%, DRC 0 violations (2,194 s, 245 of 1,224
+  windows), 13,811 cells placed. The worst data slew, read from its ``electrical`` check: 298.5 ps
+  at SS and 301.6 ps at TT, at ``scan_en_leaf5567/A`` (at most 320 ps).
+- Own checks, all pass: scan shift (4 tile chains, 17 top chains), four-state on the RTL and on
+  both final netlists, floorplan and targets of both levels (SLVT 0.6% of the tile's cells, 0.7%
+  of the top's 13,811), the wrap test on the final netlist, both SBY proofs and the cover, flat
+  timing (func setup +5.7 ps at SS, hold +7.7 ps at FF; +35.6 and +28.7 ps across a tile edge;
+  shift setup +869.0 ps at SS), IR sum (0.37% + 0.82% = 1.19%), clock arrival (tile pins
+  6.5 ps at SS and 10.4 ps at FF; array mean 439.0 and 275.7 ps), the hand-off (41 files) and
+  the abstract check.
+
+Flat timing reported 157 drivers without parasitics in each session. Which drivers they are was
+not read on this build; on earlier builds they were clock tree load cells that drive nothing
+(flat timing's run record).
+
+Abstract check of that run (``build/handoff_check/compare.txt``):
+
+.. code-block:: text
+
+   group        check corner     flat    moved  differs  counted  differs    ideal  differs
+   feature      setup slow      133.0    159.4     26.4    126.7     -6.3    204.8     71.8
+   feature      hold  slow       40.8     72.1     31.3     39.4     -1.4     94.7     53.9
+   score        setup slow      180.1    146.8    -33.3    179.5     -0.6    169.5    -10.6
+   score        hold  slow      118.5     85.1    -33.4    117.8     -0.7    130.5     12.0
+   axi_in       setup slow      269.9    290.9     21.0    263.9     -6.0    300.2     30.3
+   axi_in       hold  slow       66.3     89.9     23.6     62.9     -3.4    103.4     37.1
+   axi_out      setup slow      171.0    141.6    -29.4    168.6     -2.4    155.0    -16.0
+   axi_out      hold  slow      126.0     98.4    -27.6    125.4     -0.6    107.6    -18.4
+   scan_in      setup slow      100.8    132.3     31.5     99.6     -1.2    177.7     76.9
+   scan_in      hold  slow       87.1    119.3     32.2     86.6     -0.5    141.9     54.8
+   scan_out     setup slow       75.1     41.4    -33.7     74.1     -1.0     64.1    -11.0
+   scan_out     hold  slow      148.6    115.4    -33.2    148.1     -0.5    160.8     12.2
+   scan_in_16   setup slow      592.5    613.5     21.0    586.5     -6.0    622.8     30.3
+   scan_in_16   hold  slow       52.5     76.1     23.6     49.1     -3.4     89.5     37.0
+   scan_out_16  setup slow      558.0    528.3    -29.7    555.3     -2.7    541.7    -16.3
+   scan_out_16  hold  slow      220.2    192.7    -27.5    219.7     -0.5    202.0    -18.2
+   all          setup slow        5.7                                         64.1     58.4
+   all          hold  slow       24.4                                         89.5     65.1
+   feature      setup fast      285.4    297.2     11.8    277.5     -7.9    333.7     48.3
+   feature      hold  fast       37.4     56.3     18.9     36.6     -0.8     75.0     37.6
+   score        setup fast      387.1    366.8    -20.3    386.5     -0.6    385.6     -1.5
+   score        hold  fast       36.2     15.1    -21.1     34.8     -1.4     51.6     15.4
+   axi_in       setup fast      552.8    560.7      7.9    545.8     -7.0    565.5     12.7
+   axi_in       hold  fast       21.5     33.7     12.2     18.8     -2.7     42.3     20.8
+   axi_out      setup fast      435.2    418.3    -16.9    433.2     -2.0    426.9     -8.3
+   axi_out      hold  fast       58.9     43.3    -15.6     58.2     -0.7     48.1    -10.8
+   scan_in      setup fast      263.0    282.0     19.0    262.3     -0.7    318.5     55.5
+   scan_in      hold  fast       39.5     56.9     17.4     37.2     -2.3     75.6     36.1
+   scan_out     setup fast      305.7    285.0    -20.7    304.7     -1.0    303.8     -1.9
+   scan_out     hold  fast       52.0     31.0    -21.0     50.7     -1.3     67.5     15.5
+   scan_in_16   setup fast      696.4    704.2      7.8    689.3     -7.1    709.1     12.7
+   scan_in_16   hold  fast       25.3     37.4     12.1     22.5     -2.8     46.0     20.7
+   scan_out_16  setup fast      680.2    662.9    -17.3    677.8     -2.4    671.5     -8.7
+   scan_out_16  hold  fast      111.3     95.8    -15.5    110.7     -0.6    100.6    -10.7
+   all          setup fast      263.0                                        303.8     40.8
+   all          hold  fast        7.7                                         42.3     34.6
+   abstract check: every port group at most 0.05 ps more slack in the views than flat, SS and FF

@@ -147,9 +147,11 @@ foreach port {clk axi_clk} {
 # has the net's RC. The bands are folded into the arcs, in ps: input setup and hold, the
 # late clock-to-output, and the early one in the _min view. scan_setup is the input setup
 # band of scan_in[0] to scan_in[15], whose paths end in tiles' flops; scan_in[16] and the
-# other inputs take setup. Each band is the least multiple of 0.5 ps that leaves every port
-# group that it covers at least 0.5 ps less slack in the views than in flat timing of the
-# top's layout at b067067 (commit 9c485a9's RTL, the closing stage), the layout handed off.
+# other inputs take setup. The bands were measured on the top's layout at b067067 (commit
+# 9c485a9's RTL, the closing stage), the layout handed off: each leaves every port group
+# that it covers at least 0.5 ps less slack in the views than in flat timing there. Those
+# that fell short of that (scan_setup at FF, hold at both corners, early at FF) are the least
+# multiple of 0.5 ps that does; the others already did and were kept.
 # A band holds only for the layout that it was measured on: the abstract check, which
 # make signoff runs, fails where a band falls short. The typical corner takes the slow
 # one's, since it is not checked.

@@ -34,14 +34,14 @@ routed and signed off again with it (runs/array_axi_reset_2_0.rst); the tile is 
 | Top balanced tree | done with a trim: flow/scripts/array_tree.tcl and the `9_trim` stage (flow/scripts/array_trim.tcl), runs/array_clock_2_0.rst; tile pins 6.5 ps apart at SS and 10.4 ps at FF (limit 20) after four threshold swaps on the build of b067067 (13.1 and 16.6 ps with three on 7655c8d's); two routed attempts without the trim spread by 20.4 and 28.7 ps; the tree's nets are not routed first (see open items) |
 | Top leakage step | done: runs/array_leakage_2_0.rst; on the build of b067067 10,438 of the top's cells to RVT, its leakage 0.2109 to 0.1019 mW in the stage |
 | Top closing stage | `9_clean` (flow/scripts/array_clean.tcl, b067067): setup repair on the leakage step's extraction and a new route of every net in a marker that the ECO stage's router left (624 on the build of 9c485a9, 0 after one round) |
-| Top sign-off and 2.0's targets | done in the working tree on the build of b067067 (9c485a9's RTL): SIGNOFF PASS, 30 checks, `--record` (run 2 of 2.0, runs/array_axi_reset_2_0.rst); 57.283 mW against the 67.4 mW goal; the own checks below pass on the same build except the views' abstract check (open) (run 1 of 2.0 on 7655c8d's build: runs/array_signoff_2_0.rst) |
-| Hand-off views (P4), integration notes (P3) | done: real port slews, early clock-to-output views for `read_liberty -min`, guard bands; the abstract check fails on any optimistic port group and passes on this build; doc/integration.rst names release 2.0 and lists what changes for the chip |
-| Release run (`make signoff` from a fresh clone at the release commit) | open: deferred until after the AXI reset mend; not run. A `make signoff` in the working tree at 9c485a9 was stopped during the top's sign-off, because its layout held router markers and negative setup (runs/array_axi_reset_2_0.rst) |
+| Top sign-off and 2.0's targets | done in the working tree on the build of b067067 (9c485a9's RTL) with the views of 30c55d2: one `make signoff SIGNOFF_FLAGS=--record` at 30c55d2 ends with the top at SIGNOFF PASS, 30 checks (run 3 of 2.0), the tile at SIGNOFF PASS, 27 checks, and every own check passing (runs/array_axi_reset_2_0.rst); 57.283 mW against the 67.4 mW goal |
+| Hand-off views (P4), integration notes (P3) | done: real port slews, early clock-to-output views for `read_liberty -min`, guard bands measured on the layout handed off (b067067's, commit 30c55d2); the abstract check fails on any optimistic port group and passes on that layout, closest -0.5 ps; doc/integration.rst names release 2.0 and lists what changes for the chip |
+| Release run (`make signoff` from a fresh clone at the release commit) | open: not run to its end. A fresh clone of 30c55d2 was started from an empty `build/` beside the working tree's `make signoff` (2026-12-30 02:08 UTC); it had rebuilt the tile and the top through detailed routing byte for byte equal to the working tree's when this README was written, and had not finished |
 
-Release 2.0's figures below come from one build in the working tree: the tile's recorded sign-off
-(commit 878c219's build; the tile rebuilt byte for byte since) and the top built from synthesis
-at commit b067067 (the RTL of 9c485a9 and the closing stage) with the views of 80dc7ec, with the
-top's sign-off run 2 of 2.0.
+Release 2.0's figures below come from one build in the working tree: the tile (commit 878c219's
+build, rebuilt byte for byte since) and the top built from synthesis at commit b067067 (the RTL
+of 9c485a9 and the closing stage), with the views of 30c55d2, signed off and checked by one
+`make signoff SIGNOFF_FLAGS=--record` at 30c55d2 (the top's sign-off run 3 of 2.0).
 Release 1.1 stays the signed-off release until release 2.0's run from a clean checkout passes.
 
 **Release 1.1: signed off.** The ECO's sign-off ends SIGNOFF PASS with 31 checks in the working
@@ -72,32 +72,33 @@ and the hand-off pass on the same build.
 
 ## Release 2.0: targets and results
 
-Figures from the build named above: the top's sign-off run 1 of 2.0 and our own checks on the
-same final databases (runs/array_signoff_2_0.rst), the tile's recorded sign-off
-(runs/tile_leakage_2_0.rst), the stages' own reports (runs/array_clock_2_0.rst,
-runs/array_leakage_2_0.rst). Release 1.1's figures are in brackets.
+Figures from the build named above: that `make signoff`, with the top's sign-off run 3 of 2.0
+and our own checks on the same final databases (runs/array_axi_reset_2_0.rst), the tile's
+sign-off in the same run (recorded, as in runs/tile_leakage_2_0.rst), and the stages' own
+reports (runs/array_clock_2_0.rst, runs/array_leakage_2_0.rst). Release 1.1's figures are in
+brackets.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, top | 943 ps | setup +8.60 ps at SS, hold +7.71 ps at FF, every mode and corner (+5.0, +0.005) | top sign-off run 2 of 2.0 |
+| Core clock at SS, 5% OCV, top | 943 ps | setup +8.60 ps at SS, hold +7.71 ps at FF, every mode and corner (+5.0, +0.005) | top sign-off run 3 of 2.0 |
 | Core clock, tile | 943 ps | setup +5.7 ps, hold +12.0 ps | tile's recorded 2.0 sign-off |
-| Slew, capacitance | Liberty limits (320 ps) | no pin over (the worst data slew of this build was not read; 316.6 ps at SS in run 1) | top sign-off run 2 of 2.0 |
-| Port skew at port registers | within 47.15 ps | 20.7 ps, the worst of every clock and corner (38.9, 40.0, 41.2 at SS, TT, FF) | top sign-off run 2 of 2.0 |
+| Slew, capacitance | Liberty limits (320 ps) | no pin over; worst data slew 298.5 ps at SS and 301.6 ps at TT, at `scan_en_leaf5567/A` | top sign-off run 3 of 2.0 |
+| Port skew at port registers | within 47.15 ps | 20.7 ps, the worst of every clock and corner (38.9, 40.0, 41.2 at SS, TT, FF) | top sign-off run 3 of 2.0 |
 | Clock slew at clock pins | at most 60 ps at TT | top 43.5 ps (49.7); tile 48.4 ps | both sign-offs |
-| Whole sign-off | SIGNOFF PASS | top SIGNOFF PASS, 30 checks (DRC 0 violations, LVS, equivalence, gate-level simulation, mutants, IR, goals, rebuilt); tile SIGNOFF PASS, 27 checks (28 in this build's `make signoff`, not recorded) | both sign-offs |
-| Array power on the sustained workload at SS (2.0 goal, `power_mw`) | at most 67.4 mW | 57.283 mW (74.96): tiles 16 x 3.339 mW, top 3.866 mW | top sign-off run 2 of 2.0 (`goals`) |
+| Whole sign-off | SIGNOFF PASS | top SIGNOFF PASS, 30 checks (DRC 0 violations, LVS, equivalence, gate-level simulation, mutants, IR, goals, rebuilt); tile SIGNOFF PASS, 27 checks; both with `--record` | both sign-offs in `make signoff` |
+| Array power on the sustained workload at SS (2.0 goal, `power_mw`) | at most 67.4 mW | 57.283 mW (74.96): tiles 16 x 3.339 mW, top 3.866 mW | top sign-off run 3 of 2.0 (`goals`) |
 | Tile `clk` pins within 20 ps (2.0 own target) | at SS and FF | 6.5 ps at SS, 10.4 ps at FF (spread 186.3 ps at SS in 1.1's build) | `make clock-arrival` |
 | Mean `clk` arrival at the array's registers (reported, no target) | | 439.0 ps at SS, 275.7 ps at FF (545.0, 342.1) | `make clock-arrival` |
-| Views never optimistic against flat timing (2.0 own target, P4) | every port group, SS and FF | FAIL on the build of b067067 with the guard bands measured on 7655c8d's: four groups optimistic, scan_in setup at FF by 14.3 ps, scan_in hold at SS by 1.0 ps, feature hold by 0.1 ps (SS) and 0.2 ps (FF); run 1 of 2.0 passed, closest -0.2 ps | `make handoff-abstract-check` |
+| Views never optimistic against flat timing (2.0 own target, P4) | every port group, SS and FF | pass: every group reads less slack in the views than flat, closest -0.5 ps (hold at SS at `scan_in[15:0]`, `scan_out[15:0]`, `scan_out[16]`), with the guard bands measured on this layout | `make handoff-abstract-check` |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | top 0.82%, tile 0.37%, sum 1.19% (1.02%, 1.32%) | sign-offs, `make ir-sum` |
 | SLVT share | at most 32% | top 0.5% of 14,017 cells, tile 0.6% of 25,498 | `make check-floorplan-final` |
-| Throughput, latency | 265 M vectors/s, 18 cycles | 353.5 M vectors/s, 16 cycles | top sign-off run 2 of 2.0 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass, with the AXI reset test (fails on the RTL before 9c485a9); 100% lines and branches; mutants 100% | top sign-off run 2 of 2.0 |
+| Throughput, latency | 265 M vectors/s, 18 cycles | 353.5 M vectors/s, 16 cycles | top sign-off run 3 of 2.0 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass, with the AXI reset test (fails on the RTL before 9c485a9); 100% lines and branches; mutants 100% | top sign-off run 3 of 2.0 |
 | Scan shift through every chain | every chain | pass: 4 tile chains, 17 array chains | `make scan-shift` |
 | No control output unknown after reset | none | none, on the final netlists | `make four-state-final` |
 | Flat timing | no negative slack | pass: func setup +5.7 ps at SS (+35.6 ps across a tile edge), hold +7.7 ps at FF (+28.7 ps across a tile edge) | `make flat-timing-final` |
 | Array LEF | 1.x's pins and outline | pins, pin order, layers and outline equal; the 13 obstruction rectangles end at 353.843 um (353.903 um) | `rebuilt`, diff against 1.x |
-| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own checks pass | not run for 2.0 | |
+| `make signoff` | SIGNOFF PASS at every level, own checks pass | in the working tree at 30c55d2: every step passed, 92 min; from a fresh clone: not finished | runs/array_axi_reset_2_0.rst |
 
 ## Release 1.1: targets and results
 
@@ -183,16 +184,12 @@ builds.
 
 ## Open items and weaknesses
 
-Release 2.0 is signed off in the working tree but not yet released. What stays open, and why:
+Release 2.0 is signed off in the working tree (one `make signoff` at 30c55d2) but not yet
+released. What stays open, and why:
 
-- The abstract check of the array's views fails on the build of b067067 (four port groups, up to
-  14.3 ps at scan_in setup at FF): its guard bands were measured on 7655c8d's build, and measuring
-  them again means writing the views again and a new top sign-off, which was not done. `make
-  signoff` fails on it until then. `make handoff` passed on this build.
-- No `make signoff` from a fresh clone at a release 2.0 commit has been run (about five hours
-  from an empty `build/`); release 1.1 stays the signed-off release until it passes. The own
-  checks of the build of b067067 were run by their make targets beside the top's sign-off, not
-  by one `make signoff`.
+- No `make signoff` from a fresh clone at a release 2.0 commit has finished (about five hours from
+  an empty `build/`); release 1.1 stays the signed-off release until one passes. One was started
+  from a fresh clone of 30c55d2.
 - The ECO stage's router can leave markers that none of its iterations changes (624 on the build
   of 9c485a9, after its first attempt stopped on DRT-1231); why the aborted attempt left them was
   not established. The closing stage reads them from the report of the ECO stage's kept pass and
@@ -208,21 +205,24 @@ Release 2.0 is signed off in the working tree but not yet released. What stays o
 - The trimmed buffers' delays scale with the corner unlike the LVT tree (a swap moves FF by about
   40% of its SS step), so the trim balances SS and FF together; TT has no spread target (sign-off's
   clock checks pass at TT).
-- The views' guard bands (input setup 8.0 to 8.5 ps, input hold 0.5 ps, late clock-to-output
-  1.0 ps, early 1.5 to 2.5 ps) were measured on the build that the abstract check then passed on;
-  the first bands, from a development build, failed five port groups by up to 6.1 ps. The
-  largest part comes from the tiles' views, which keep ideal edges at the tiles' pins
-  (flow/scripts/tile_views.tcl); changing that would build the top again from placement.
+- The views' guard bands (input setup 8.0 to 8.5 ps and 23.5 ps at FF at `scan_in[15:0]`,
+  input hold 1.5 to 2.0 ps, late clock-to-output 1.0 ps, early 2.0 to 2.5 ps) were measured on
+  the layout that they describe and that the abstract check then passed on. They hold only for
+  that layout: on b067067's layout the bands measured on 7655c8d's left four port groups
+  optimistic, by up to 14.3 ps (scan_in setup at FF), and a new layout needs them measured again;
+  `make signoff` fails through the abstract check until they are. The largest part comes from
+  the tiles' views, which keep ideal edges at the tiles' pins (flow/scripts/tile_views.tcl);
+  changing that would build the top again from placement. Why the scan inputs' part at FF grew
+  from about 8 to 22.8 ps between the two layouts was not established.
 - Until commit 02038fd every session after the leakage step that did not read the RVT logic
   libraries itself (the tile's views, the final stage's reports, the array's views, the clock
   arrival) linked the swapped cells as black boxes; the tile's first 2.0 views missed the
   `rst_n` arcs and read `vec_valid` hold 61.5 ps short. Sign-off reads the kit's libraries and was
   not affected; the top was built again on the corrected views.
-- The worst data slew at SS is 316.6 ps against the 320 ps limit at the top (3.4 ps in hand),
-  at an INVx2 that the leakage step swapped to RVT, on about 91 um of wire from the QN of the
-  SDFHx1 `u_cfg_bus.cfg_data[3]`. The step's swap rule looks only at a swapped cell's own output;
-  a driver whose load was swapped is held to the limit by the repair after the swap, without a
-  margin. The slew at this pin before the step was not read.
+- The leakage step's swap rule looks only at a swapped cell's own output; a driver whose load
+  was swapped is held to the slew limit by the repair after the swap, without a margin (316.6 ps
+  against 320 ps on 7655c8d's build; 298.5 ps at SS and 301.6 ps at TT, at
+  `scan_en_leaf5567/A`, on b067067's).
 - Registers stay LVT in the leakage step: swapping them moved clock leaves' arrival and the
   slack of paths that no swap touched.
 - The tile's tree is built by our own script, not by the tree builder below the ribs as the plan
@@ -231,10 +231,6 @@ Release 2.0 is signed off in the working tree but not yet released. What stays o
 - The plan's count of 181 BUFx12 in 1.1's tile tree does not match the 709 we count.
 - Sign-off's DRC ran its deck on 245 of the top's 1,224 windows (its own sampling, noted in the
   run); the GDS-against-database checks cover the whole die.
-- The top's sign-off run 1 of 2.0 compared the array's views before the guard bands changed;
-  `signoff run --only rebuilt` passed on the new views afterwards. `make scan-shift` and
-  `make flat-timing-final` ran at the same time in one scratch folder on that build (in separate
-  folders on the build of b067067).
 - The locked constraints' branch for writing the array's views (`array_views`) is no longer used
   by the view sessions.
 
