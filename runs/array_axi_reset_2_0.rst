@@ -255,7 +255,9 @@ unchanged; the six Liberty views differ from 80dc7ec's only in the moved arcs an
 in 30c55d2.
 
 ``make signoff SIGNOFF_FLAGS=--record`` in the working tree at 30c55d2, on this build, started
-2026-12-30 02:08 UTC: 92 minutes, ``make signoff: every step passed``, exit 0. No flow stage ran
+2026-12-30 02:08 UTC (during the run the tree also held edits to documents and to comments of
+``flow/scripts/handoff_liberty.tcl``, committed in the next commit): 92 minutes, ``make signoff:
+every step passed``, exit 0. No flow stage ran
 again (each stamp held), the views were written again equal byte for byte to the committed
 ones, and:
 
